@@ -234,9 +234,13 @@ Rules
 Residual at the row's exposure time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For a ``line_blank`` taken in cycle *b* with row *R*, the log holds the *n*
-entries of the gyro samples taken in cycles up to and including *b*, oldest
-*e*\ :sub:`0` to newest *e*\ :sub:`n-1`. The exposure time is
+For a ``line_blank`` taken in cycle *b* with row *R*, the row uses the *n*
+newest entries of the gyro samples taken in cycles up to and including *b*,
+oldest *e*\ :sub:`0` to newest *e*\ :sub:`n-1`, where *n* is the log count
+in that cycle but at most 448. The 64 oldest entries of a full log are left
+out because gyro samples taken during the preparation overwrite them (at
+most one in every two cycles). The time stamps of the entries used must span
+less than 2^31 cycles (1.95 s), which holds while gyro samples keep coming. The exposure time is
 ``t = ts(b) - EXPOSURE_DELAY`` modulo 2^32, and ``d(e) = ts(e) - t`` is read
 as a signed 32-bit number.
 
@@ -351,7 +355,10 @@ ignore writes, and are acknowledged like any other.
 Registers
 ~~~~~~~~~
 
-Unused bits read 0. Reset values apply after a compute reset.
+Unused bits read 0. Reset values apply after a compute reset. Offsets,
+gains and coefficients are signed. ``EXPOSURE_DELAY``, ``LEAK_SHIFT``,
+``CENTER``, ``ROW_WIDTH``, ``STEP``, the INV and RECIP values and the mesh
+addresses are unsigned.
 
 ======  ==================  ======  ====================  =====================================
 Addr    Name                Access  Reset                 Fields
@@ -391,7 +398,7 @@ Addr    Name                Access  Reset                 Fields
                                     180
 0x0049  INV_STEP_X          RW      279,620               [23:0], round(2^32 / (STEP_X x 64))
 0x004A  INV_STEP_Y          RW      372,827               [23:0], round(2^32 / (STEP_Y x 64))
-0x004B  RECIP_X             RW      69,905                [16:0], round(2^24 / STEP_X)
+0x004B  RECIP_X             RW      69,905                [17:0], round(2^24 / STEP_X)
 0x1000  MESH                RW      (not reset)           node (r, m) at 0x1000 + 64r + m for
                                                           r 0 to 24, m 0 to 32. [15:0] dx,
                                                           [31:16] dy
@@ -415,8 +422,8 @@ Where accesses meet
   taken (see `Rules`_). Streaming rows keep their copies.
 - A mesh access waits while a preparation is reading the mesh, and is then
   performed and acknowledged. A mesh write acknowledged before a
-  ``line_blank`` is taken is used by that row's warp line. Rewriting a word
-  replaces it.
+  ``line_blank`` is taken is used by that row's warp line, and one
+  acknowledged later may or may not be. Rewriting a word replaces it.
 - Reads of live values (``STATUS``, ``ANGLE``, ``LENS``, counts) return the
   value in some cycle between request and acknowledge.
 - The log's write and the residual unit's reads never conflict at the
@@ -442,8 +449,10 @@ Compute reset alone (``rst_n``)
   ``coord_last``, ``line_ready`` and ``line_identity`` are low and
   ``line_blank`` and ``line_start`` are ignored. A row being streamed is cut
   short. A register access waits and is performed and acknowledged after the
-  release. If ``reg_ack`` was already high, it may fall while ``reg_req`` is
-  still high; the access is then performed again after the release.
+  release. ``reg_ack`` never falls while ``reg_req`` is high. An access that
+  was acknowledged before the reset is not repeated, and the reset then
+  clears whatever it wrote. An access that the reset caught before its
+  acknowledge is performed again after the release.
 
 Register reset alone (``reg_rst_n``)
   ``reg_ack`` and ``reg_rdata`` go low. The compute domain keeps running and

@@ -52,7 +52,7 @@ module lineseq #(
   input  logic [12:0]         row_center_x,
   input  logic [13:0]         row_width_copy,
   input  logic [8:0]          row_step_x,
-  input  logic [16:0]         row_recip_x,
+  input  logic [17:0]         row_recip_x,
 
   output logic                warp_read,
   output logic [5:0]          warp_read_addr,
@@ -67,7 +67,7 @@ module lineseq #(
   output logic                event_identity_row
 );
 
-  localparam int          INCREMENT_WIDTH = 17 + $clog2(LANES);
+  localparam int          INCREMENT_WIDTH = 18 + $clog2(LANES);
   localparam logic [24:0] FRACTION_LIMIT  = 25'h1000000;
   localparam logic [2:0]  WAKE_CYCLES     = 3'd4;
 

@@ -135,7 +135,7 @@ module ramie_ois #(
   logic [8:0]   step_x;
   logic [23:0]  inv_step_x;
   logic [23:0]  inv_step_y;
-  logic [16:0]  recip_x;
+  logic [17:0]  recip_x;
 
   logic         mesh_req;
   logic         mesh_we;
@@ -294,7 +294,7 @@ module ramie_ois #(
   logic [12:0]  row_center_x;
   logic [13:0]  row_width_copy;
   logic [8:0]   row_step_x;
-  logic [16:0]  row_recip_x;
+  logic [17:0]  row_recip_x;
 
   logic [4:0]   grid_row;
   logic [16:0]  grid_fv;

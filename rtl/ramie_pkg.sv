@@ -49,6 +49,6 @@ package ramie_pkg;
   localparam logic [8:0]  STEP_Y_RESET     = 9'd180;
   localparam logic [23:0] INV_STEP_X_RESET = 24'd279620;
   localparam logic [23:0] INV_STEP_Y_RESET = 24'd372827;
-  localparam logic [16:0] RECIP_X_RESET    = 17'd69905;
+  localparam logic [17:0] RECIP_X_RESET    = 18'd69905;
 
 endpackage

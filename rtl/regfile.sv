@@ -37,7 +37,7 @@ module regfile
   output logic [8:0]   step_x,
   output logic [23:0]  inv_step_x,
   output logic [23:0]  inv_step_y,
-  output logic [16:0]  recip_x,
+  output logic [17:0]  recip_x,
 
   output logic         mesh_req,
   output logic         mesh_we,
@@ -268,7 +268,7 @@ module regfile
       if (index == ADDR_INV_STEP_Y[6:0])
         inv_step_y <= access_wdata[23:0];
       if (index == ADDR_RECIP_X[6:0])
-        recip_x <= access_wdata[16:0];
+        recip_x <= access_wdata[17:0];
     end
   end
 
@@ -311,7 +311,7 @@ module regfile
         ADDR_STEP[6:0]:           register_word = {7'd0, step_y, 7'd0, step_x};
         ADDR_INV_STEP_X[6:0]:     register_word = {8'd0, inv_step_x};
         ADDR_INV_STEP_Y[6:0]:     register_word = {8'd0, inv_step_y};
-        ADDR_RECIP_X[6:0]:        register_word = {15'd0, recip_x};
+        ADDR_RECIP_X[6:0]:        register_word = {14'd0, recip_x};
         default:                  register_word = '0;
       endcase
     end

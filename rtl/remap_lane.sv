@@ -19,7 +19,7 @@ module remap_lane #(
   input  logic [15:0] row_sin,
   input  logic [15:0] row_cos,
   input  logic [12:0] row_center_x,
-  input  logic [16:0] row_recip_x,
+  input  logic [17:0] row_recip_x,
 
   input  logic        offset_load,
   input  logic [13:0] offset_pixel,
@@ -42,7 +42,7 @@ module remap_lane #(
   logic signed [15:0] sine;
   logic signed [15:0] cosine;
   logic signed [14:0] center;
-  logic [18:0]        bias;
+  logic [20:0]        bias;
 
   always_ff @(posedge clk)
     if (row_load) begin
@@ -53,7 +53,7 @@ module remap_lane #(
       sine         <= row_sin;
       cosine       <= row_cos;
       center       <= 15'(row_center_x) - 15'(LANE);
-      bias         <= 19'(LANE) * 19'(row_recip_x) + 19'd128;
+      bias         <= 21'(LANE) * 21'(row_recip_x) + 21'd128;
     end
 
   // pixel offset from the centre
