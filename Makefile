@@ -1,0 +1,90 @@
+# Ramie-OIS build: synthesis by OpenROAD-flow-scripts, then our own OpenROAD stages
+
+SHELL := bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW := build/flow
+THREADS := 8
+SIGNOFF_CONFIG := signoff/ramie_ois.toml
+
+export RAMIE_ROOT := $(CURDIR)
+export RAMIE_FLOW := $(CURDIR)/$(FLOW)
+export RAMIE_THREADS := $(THREADS)
+export FLOW_HOME
+
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+
+# The platform resets DONT_USE_CELLS, so the list is given on the command line.
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(FLOW)/orfs \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+ORFS_RESULTS := $(FLOW)/orfs/results/asap7/ramie_ois/base
+
+RTL := $(shell jq -r '.files[]' design.json)
+SYNTH_INPUTS := design.json $(RTL) flow/config.mk flow/synth.tcl flow/clock_gate.v
+FLOORPLAN_INPUTS := flow/load.tcl flow/floorplan.tcl flow/scan.tcl
+PDN_INPUTS := flow/load.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/load.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc
+
+.PHONY: synth floorplan place ci ci-bench ci-early ci-floorplan clean FORCE
+
+synth: $(FLOW)/1_synth.odb
+floorplan: $(FLOW)/2_2_pdn.odb
+place: $(FLOW)/3_place.odb
+
+# Content stamps
+# A stage reruns only when the hash of its inputs, and of the stage before it, changes.
+# The stamp is rewritten only then, so touching a file without changing it rebuilds nothing.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW)/1_synth.stamp: FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+
+$(FLOW)/2_1_floorplan.stamp: $(FLOW)/1_synth.stamp FORCE
+	$(call stamp,$(FLOW)/1_synth.stamp $(FLOORPLAN_INPUTS))
+
+$(FLOW)/2_2_pdn.stamp: $(FLOW)/2_1_floorplan.stamp FORCE
+	$(call stamp,$(FLOW)/2_1_floorplan.stamp $(PDN_INPUTS))
+
+$(FLOW)/3_place.stamp: $(FLOW)/2_2_pdn.stamp FORCE
+	$(call stamp,$(FLOW)/2_2_pdn.stamp $(PLACE_INPUTS))
+
+# Stages
+$(FLOW)/1_synth.odb: $(FLOW)/1_synth.stamp
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+$(FLOW)/2_1_floorplan.odb: $(FLOW)/2_1_floorplan.stamp $(FLOW)/1_synth.odb
+	$(OPENROAD) -log $(FLOW)/2_1_floorplan.log flow/floorplan.tcl
+
+$(FLOW)/2_2_pdn.odb: $(FLOW)/2_2_pdn.stamp $(FLOW)/2_1_floorplan.odb
+	$(OPENROAD) -log $(FLOW)/2_2_pdn.log flow/pdn.tcl
+
+$(FLOW)/3_place.odb: $(FLOW)/3_place.stamp $(FLOW)/2_2_pdn.odb
+	$(OPENROAD) -log $(FLOW)/3_place.log flow/place.tcl
+
+# Continuous integration
+# Each part runs even when an earlier one fails (make -k), so one run shows every failure.
+ci: ci-bench ci-early ci-floorplan
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci -j $(THREADS)
+
+ci-early: $(FLOW)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_place.odb --out build/signoff-early -j $(THREADS)
+
+ci-floorplan: $(FLOW)/3_place.odb
+	$(OPENROAD) -log $(FLOW)/check_floorplan.log scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(FLOW)

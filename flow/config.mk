@@ -1,0 +1,27 @@
+# Ramie-OIS synthesis settings for OpenROAD-flow-scripts
+
+export RAMIE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export DESIGN_NAME = ramie_ois
+export DESIGN_NICKNAME = ramie_ois
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(addprefix $(RAMIE_ROOT)/,$(shell jq -r '.files[]' $(RAMIE_ROOT)/design.json))
+export SDC_FILE = $(RAMIE_ROOT)/constraints/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# Macros
+export RAMIE_MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(RAMIE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(RAMIE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Synthesis for the slow corner
+# The first threshold voltage also gives the flops and the clock buffers.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export SYNTH_SCRIPT = $(RAMIE_ROOT)/flow/synth.tcl
+export RAMIE_CLOCK_GATE = $(RAMIE_ROOT)/flow/clock_gate.v
+export SKIP_REPORT_METRICS = 1

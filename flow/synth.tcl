@@ -1,0 +1,47 @@
+# Ramie-OIS synthesis, run by OpenROAD-flow-scripts in place of its own script
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+
+# Clock gate wrapper
+# The wrapper's behavioural latch would map to plain cells, so every copy that the
+# front end elaborated is pointed at one body holding the kit's ICG.
+read_verilog -overwrite $::env(RAMIE_CLOCK_GATE)
+set elaborated [tee -q -s result.string select -list-mod {clock_gate$*}]
+foreach module [split [string trim $elaborated] "\n"] {
+  chtype -map $module clock_gate
+}
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Coarse and fine synthesis
+set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -run :fine {*}$synth_args
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# Latches
+techmap -map $::env(LATCH_MAP_FILE)
+
+# Leaf clock gates
+# Their test enables are tied low here and moved to scan_en when the scan flops go in.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE
+
+# Flops and logic
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+
+# Ties and port buffers
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Reports and netlist
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
