@@ -29,12 +29,14 @@ SYNTH_INPUTS := design.json $(RTL) flow/config.mk flow/synth.tcl flow/clock_gate
 FLOORPLAN_INPUTS := flow/load.tcl flow/floorplan.tcl flow/scan.tcl
 PDN_INPUTS := flow/load.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/load.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc
+CTS_INPUTS := flow/load.tcl flow/cts.tcl constraints/func.sdc
 
-.PHONY: synth floorplan place ci ci-bench ci-early ci-floorplan clean FORCE
+.PHONY: synth floorplan place cts clock-tree-check ci ci-bench ci-early ci-floorplan clean FORCE
 
 synth: $(FLOW)/1_synth.odb
 floorplan: $(FLOW)/2_2_pdn.odb
 place: $(FLOW)/3_place.odb
+cts: $(FLOW)/4_cts.odb
 
 # Content stamps
 # A stage reruns only when the hash of its inputs, and of the stage before it, changes.
@@ -57,6 +59,9 @@ $(FLOW)/2_2_pdn.stamp: $(FLOW)/2_1_floorplan.stamp FORCE
 $(FLOW)/3_place.stamp: $(FLOW)/2_2_pdn.stamp FORCE
 	$(call stamp,$(FLOW)/2_2_pdn.stamp $(PLACE_INPUTS))
 
+$(FLOW)/4_cts.stamp: $(FLOW)/3_place.stamp FORCE
+	$(call stamp,$(FLOW)/3_place.stamp $(CTS_INPUTS))
+
 # Stages
 $(FLOW)/1_synth.odb: $(FLOW)/1_synth.stamp
 	$(ORFS) clean_synth
@@ -72,6 +77,13 @@ $(FLOW)/2_2_pdn.odb: $(FLOW)/2_2_pdn.stamp $(FLOW)/2_1_floorplan.odb
 
 $(FLOW)/3_place.odb: $(FLOW)/3_place.stamp $(FLOW)/2_2_pdn.odb
 	$(OPENROAD) -log $(FLOW)/3_place.log flow/place.tcl
+
+$(FLOW)/4_cts.odb: $(FLOW)/4_cts.stamp $(FLOW)/3_place.odb
+	$(OPENROAD) -log $(FLOW)/4_cts.log flow/cts.tcl
+
+# Insertion delay and skew at every compute sink, SRAM clock pins included
+clock-tree-check: $(FLOW)/4_cts.odb
+	$(OPENROAD) -log $(FLOW)/clock_tree_check.log scripts/clock_tree_check.tcl
 
 # Continuous integration
 # Each part runs even when an earlier one fails (make -k), so one run shows every failure.

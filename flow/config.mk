@@ -22,6 +22,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 909
+# Despite its name this script maps for delay against the clock period. The default
+# one left the multipliers' partial-product stages at about 30 logic levels.
+export ABC_AREA = 1
 export SYNTH_SCRIPT = $(RAMIE_ROOT)/flow/synth.tcl
 export RAMIE_CLOCK_GATE = $(RAMIE_ROOT)/flow/clock_gate.v
 export SKIP_REPORT_METRICS = 1

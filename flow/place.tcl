@@ -49,6 +49,13 @@ write_db $flow/3_3_resized.odb
 
 # Legalization
 detailed_placement
+
+# Setup repair
+# The RTL is judged at this stage, so the paths are repaired here as the tree stage
+# will repair them, and the design is legalized again.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 write_db $flow/3_place.odb
