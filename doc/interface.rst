@@ -21,18 +21,18 @@ arithmetic shift (floor division by a power of two) and ``sat_n(v)`` clamps
 *v* to the signed *n*-bit range. Every rounding is half up, written as
 ``(v + 2^(k-1)) >>> k``.
 
-========================  ==========  =================================
-Format                    Bits        Meaning
-========================  ==========  =================================
-sample                    16 signed   gyro rate, Hall position, command
-coefficient               18 signed   Q2.16, 1.0 is 65,536
-accumulator               40 signed   saturating
-angle                     21 signed   one gyro rate LSB times one gyro period
-displacement              16 signed   8.8 pixels
-sine, cosine              16 signed   Q1.15, saturated to plus or minus 32,767
-coordinate                22 signed   16.6 pixels
-fraction                  17 unsigned 0 to 65,536 stands for 0 to 1
-========================  ==========  =================================
+============  ===========  ========================================
+Format        Bits         Meaning
+============  ===========  ========================================
+sample        16 signed    gyro rate, Hall position, command
+coefficient   18 signed    Q2.16, 1.0 is 65,536
+accumulator   40 signed    saturating
+angle         21 signed    one gyro rate LSB times one gyro period
+displacement  16 signed    8.8 pixels
+sine, cosine  16 signed    Q1.15, saturated to plus or minus 32,767
+coordinate    22 signed    16.6 pixels
+fraction      17 unsigned  0 to 65,536 stands for 0 to 1
+============  ===========  ========================================
 
 Ports
 -----

@@ -8,7 +8,7 @@ Gyro and Hall samples come in from the west, actuator commands go back out,
 and for every output row the block sends the resampler the source
 coordinates that remove the shake the lens could not, the roll, and the
 lens distortion. What is seen at the ports and registers is in
-:doc:`interface`. This page explains how the block is built and why it is
+the interface page. This page explains how the block is built and why it is
 sized the way it is.
 
 Data flow
@@ -88,6 +88,53 @@ per-row terms are copied into every lane at ``line_start``, so the broadcast
 wires from the residual unit are off the lane's critical path and stay
 still during the row. The multiplier operand registers load only for valid
 pixels, so the multipliers do not toggle in blanking.
+
+Latency
+~~~~~~~
+
+From ``line_start`` at the pin (cycle 0) to the first coordinate pair at
+the pins takes 10 cycles, against the bound of 14:
+
+=====  ==================================================================
+Cycle  Stage
+=====  ==================================================================
+0      ``line_start`` loads the east-edge input register
+1      start decision; the remap enable flop, start toggle, identity flag
+       and half swap load
+2      the remap root gate opens; first remap edge loads the row copies,
+       the beat cursor and the warp-line read address
+3      address at the macro; the macro reads
+4      wrapper register takes the read data; lane pixel offset loads
+5      lane copy of the warp entry, fraction, rotation partial products
+6      interpolation operands; rotated row term
+7      interpolation partial products
+8      sum of the four terms, unsaturated coordinate
+9      saturation or identity select into the output flops
+10     ``coord_valid`` and the first pair at the pins
+=====  ==================================================================
+
+Every multiply is split into registered partial products and a sum, so no
+stage holds a whole multiplier. The fraction of a pixel within its segment
+is kept by an exact accumulator of LANES x ``RECIP_X`` per beat, which equals
+the per-pixel product of the specification.
+
+From ``line_blank`` to ``line_ready`` the budget is 400 cycles:
+
+=================================  =============  ==================================
+Step                               Cycles         Note
+=================================  =============  ==================================
+input register, snapshot, wake-up  4              snapshot in cycle *b* + 3
+residual unit                      at most 98     nine search reads, 17-cycle
+                                                  divider, 19 multiplies on one
+                                                  shared multiplier; 10 more if
+                                                  every read meets a log write
+grid pass                          47             33 nodes, one a cycle, through
+                                                  six pipelined interpolations
+``line_ready``                     2
+=================================  =============  ==================================
+
+The bench measured at most 146 cycles over all runs, and 98 for a row
+started from idle.
 
 Memories
 --------
@@ -200,6 +247,9 @@ Signals use M1 to M7 and supplies M8 and M9, with the rows' M1 and M2 rails
 and the macros' M4 supply pins reached through via stacks. M8 and M9 cover
 each SRAM group fully, because the groups are the hot spots of static drop
 (6 mW on each mesh pair and on the log pair).
+
+The design is flat, so its timing is read in one piece and no script
+combines the timing of separate levels.
 
 Test
 ----

@@ -127,6 +127,11 @@ foreach bterm [$block getBTerms] {
     lappend west_pins $name
   }
 }
+# The compute clock enters at the middle of the west edge, the shortest way to the
+# root gates near the centre of the die.
+place_pin -pin_name clk -layer M4 -location [list 0 [expr {$die_height / 2}]] \
+  -pin_size {0.192 0.048} -force_to_die_boundary
+set west_pins [lsearch -all -inline -not -exact $west_pins clk]
 set_io_pin_constraint -pin_names $east_pins -region right:*
 set_io_pin_constraint -pin_names $west_pins -region left:*
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4 -min_distance 0.192

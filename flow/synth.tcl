@@ -25,7 +25,11 @@ opt -purge
 techmap -map $::env(LATCH_MAP_FILE)
 
 # Leaf clock gates
+# A register with a synchronous reset and an enable keeps its enable out of reach of
+# clockgate, so the reset is folded into the data and the enable widened to cover it.
 # Their test enables are tied low here and moved to scan_en when the scan flops go in.
+dffunmap -srst-only
+opt_dff -nosdff
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE
 
 # Flops and logic
