@@ -281,6 +281,8 @@ module ramie_ois_tb;
   bit        ack_at_clk_prev = 0;
   bit [31:0] window_values[$];
   bit        hold_release = 0;
+  bit        hold_in_reset = 0;
+  int        reg_reset_edges = 0;
   int        bfm_state = 0;
   int        bfm_timer = 0;
   bit [31:0] bfm_rdata = '0;
@@ -409,6 +411,9 @@ module ramie_ois_tb;
       if (!rst_n) begin
         fail($sformatf("reg_ack rose during the compute reset for an access to 0x%04h", access.addr));
       end else if (access.we) begin
+        if (is_servo_group(access.addr) && servo_busy && !act_seen && !act_valid && access_request_cycle > hall_cycle)
+          fail($sformatf("servo group write to 0x%04h acknowledged while the Hall computation of cycle %0d runs",
+                         access.addr, hall_cycle));
         model.write(access.addr, access.data);
         access_applied = 1;
         record_mesh_write(access.addr, access.data);
@@ -789,7 +794,7 @@ module ramie_ois_tb;
     reg_cycle++;
     monitor_register_port();
     if (!reg_rst_n) begin
-      if (bfm_state != BFM_IDLE) abort_access();
+      if (bfm_state != BFM_IDLE && !hold_in_reset) abort_access();
     end else begin
       case (bfm_state)
         BFM_IDLE:      start_access();
@@ -804,10 +809,15 @@ module ramie_ois_tb;
   end
 
   function automatic void monitor_register_port();
+    // Judged from the third edge on, well inside the four-cycle minimum reset, because the pin acts through a register.
     if (!reg_rst_n) begin
-      if (reg_cycle > 3) check(!reg_ack && reg_rdata == 0, "reg_ack or reg_rdata not low during the register reset");
+      reg_reset_edges++;
+      if (reg_cycle > 3 && reg_reset_edges > 2)
+        check(!reg_ack && reg_rdata == 0,
+              $sformatf("reg_ack or reg_rdata not low during the register reset (reg_req %b, test_mode %b)", reg_req, test_mode));
       return;
     end
+    reg_reset_edges = 0;
     if (reg_ack && !reg_ack_prev) check(reg_req, "reg_ack rose without reg_req");
     if (!reg_ack && reg_ack_prev && reg_req && bfm_state != BFM_WAIT_DROP) fail("reg_ack fell while reg_req was still high");
     if (reg_ack && reg_ack_prev && access_active && !access.we && reg_rdata != reg_rdata_prev)
@@ -1056,6 +1066,10 @@ module ramie_ois_tb;
 
   // Stimulus values
 
+  function automatic int spread(int limit);
+    return int'(noise() % (2 * limit + 1)) - limit;
+  endfunction
+
   function automatic bit [47:0] gyro_word(int k);
     int yaw = 180 + (k * 37) % 160 - 80;
     int pitch = -140 + (k * 53) % 120 - 60;
@@ -1184,7 +1198,7 @@ module ramie_ois_tb;
     self_failures = self_check(self_checked);
     checks += self_checked;
     if (self_failures != 0) fail($sformatf("reference model self-check: %0d of %0d failed", self_failures, self_checked));
-    watchdog_cycles = 60_000;
+    watchdog_cycles = 100_000;
     power_on();
     read_all_registers();
 
@@ -1201,7 +1215,47 @@ module ramie_ois_tb;
     reg_check(ADDR_IDENTITY_COUNT);
     read_angles();
     require(rows_checked == 1, "the prepared row was not checked");
+
+    // Decenter products one below and exactly at the rounding point, on the newest entry
+    reg_write(ADDR_ROW_WIDTH, 512);
+    reg_write(ADDR_EXPOSURE_DELAY, 0);
+    for (int k = 0; k < 8; k++) begin
+      int gains[8] = '{1, 3, -5, 77, -1, 1023, 255, -333};
+      int gain_x = gains[k];
+      int gain_y = gains[7 - k];
+      int lens_x = rounding_operand(gain_x, k % 2 == 0 ? 511 : 512, k % 3 == 0);
+      int lens_y = rounding_operand(gain_y, k % 2 == 0 ? 512 : 511, k % 3 == 1);
+      reg_write(ADDR_LENS_GAIN_X, 16'(gain_x));
+      reg_write(ADDR_LENS_GAIN_Y, 16'(gain_y));
+      push_hall({16'(lens_y), 16'(lens_x)}, cycle + 10);
+      push_gyro(gyro_word(k + 20), cycle + 20);
+      wait_streams_idle();
+      run_row(1480 + k * 7, START_DELAY_8K, EXPECT_PREPARED);
+    end
+
+    // Random gains and positions
+    for (int k = 0; k < 8; k++) begin
+      reg_write(ADDR_LENS_GAIN_X, 16'(spread(4000)));
+      reg_write(ADDR_LENS_GAIN_Y, 16'(spread(1000)));
+      reg_write(ADDR_ANGLE_GAIN_X, 16'(spread(8000)));
+      reg_write(ADDR_ANGLE_GAIN_Y, 16'(spread(8000)));
+      reg_write(ADDR_ROLL_GAIN, 16'(spread(30000)));
+      push_hall({16'(spread(2000)), 16'(spread(2000))}, cycle + 10);
+      push_gyro({16'(spread(900)), 16'(spread(900)), 16'(spread(900))}, cycle + 20);
+      wait_streams_idle();
+      run_row(1400 + int'(noise() % 200), START_DELAY_8K, EXPECT_PREPARED);
+    end
+    require(rows_checked == 17, $sformatf("%0d of 17 rows checked", rows_checked));
   endtask
+
+  // A lens value whose product with an odd gain leaves the given remainder modulo 1024
+  function automatic int rounding_operand(int gain, int remainder, bit negative);
+    for (int value = 0; value < 1024; value++) begin
+      if (((value * gain) & 1023) == remainder) return negative ? value - 1024 : value;
+    end
+    fail($sformatf("bench: no lens value for gain %0d", gain));
+    return 0;
+  endfunction
 
   // Every register written and read back, W1C, unlisted addresses
   task automatic test_regport();
@@ -1331,7 +1385,7 @@ module ramie_ois_tb;
   task automatic test_servo();
     int rates[10] = '{32767, -32768, 20000, -20000, 1, -1, 0, 12345, -31000, 32767};
     longint at;
-    watchdog_cycles = 60_000;
+    watchdog_cycles = 160_000;
     power_on();
     program_servo();
 
@@ -1417,6 +1471,57 @@ module ramie_ois_tb;
     act_mode = 0;
     read_angles();
     require(command_count == 32, $sformatf("%0d of 32 commands checked", command_count));
+
+    // Servo group writes requested just after a Hall sample wait for its command
+    begin
+      int addrs[6] = '{ADDR_TARGET_GAIN_Y, ADDR_GYRO_OFFSET_0 + 1, ADDR_LEAK_SHIFT, ADDR_TARGET_GAIN_X,
+                       ADDR_COEF_Y + 6, ADDR_GYRO_OFFSET_0};
+      int values[6] = '{-1900, 77, 'h233, 2500, -30000, -12};
+      reg_write(ADDR_TARGET_GAIN_X, 16'(4000));
+      reg_write(ADDR_TARGET_GAIN_Y, 16'(-3500));
+      foreach (addrs[k]) begin
+        int count = hall_count;
+        push_gyro(gyro_word(k + 80), cycle + 10);
+        push_hall(hall_word(k + 80), cycle + 30);
+        while (hall_count == count) @(negedge clk);
+        reg_write(addrs[k], 32'(values[k]));
+        wait_streams_idle();
+        push_hall(hall_word(k + 90), cycle + 10);
+        wait_streams_idle();
+      end
+    end
+    require(command_count == 44, $sformatf("%0d of 44 commands checked", command_count));
+
+    // Filter states after a compute reset, then random sections over many commands
+    compute_reset(8);
+    program_servo();
+    for (int k = 0; k < 3; k++) begin
+      push_hall(hall_word(k + 200), cycle + 10);
+      wait_streams_idle();
+    end
+    random_servo(6, 200);
+    read_angles();
+    require(command_count == 1247, $sformatf("%0d of 1247 commands checked", command_count));
+  endtask
+
+  // Random coefficients kept well inside stability, so that sums stay clear of saturation
+  task automatic random_servo(int sets, int count);
+    int limits[5] = '{30000, 22000, 22000, 26000, 12000};
+    for (int set = 0; set < sets; set++) begin
+      longint at;
+      for (int i = 0; i < 15; i++) begin
+        reg_write(ADDR_COEF_X + i, 32'(spread(limits[i % 5])));
+        reg_write(ADDR_COEF_Y + i, 32'(spread(limits[i % 5])));
+      end
+      reg_write(ADDR_TARGET_GAIN_X, 16'(spread(3000)));
+      reg_write(ADDR_TARGET_GAIN_Y, 16'(spread(3000)));
+      at = cycle + 10;
+      for (int k = 0; k < count; k++) begin
+        push_hall({16'(spread(1500)), 16'(spread(1500))}, at + k * 30);
+        if (k % 3 == 0) push_gyro({16'(spread(300)), 16'(spread(300)), 16'(spread(300))}, at + k * 30 + 7);
+      end
+      wait_streams_idle();
+    end
   endtask
 
   // Compute reset alone, mid-row, mid-preparation and idle
@@ -1537,7 +1642,16 @@ module ramie_ois_tb;
     reg_write(ADDR_LENS_GAIN_X, 16'h0123);
     reg_check(ADDR_LENS_GAIN_X);
     read_all_registers();
-    require(reset_count == 7 && rows_checked >= 3, "resets or rows missing");
+
+    // The same reset in test mode, where the pin acts without the synchronizer
+    reg_write(ADDR_ANGLE_GAIN_Y, 16'h0456);
+    reg_write(ADDR_CTRL, 1);
+    test_mode = 1;
+    compute_reset(6);
+    wait_cycles(4);
+    test_mode = 0;
+    read_all_registers();
+    require(reset_count == 8 && rows_checked >= 3, "resets or rows missing");
   endtask
 
   // Register reset alone while the compute domain runs rows and the servo
@@ -1611,6 +1725,64 @@ module ramie_ois_tb;
     wait_lines_idle();
     require(rows_checked == 9, $sformatf("%0d of 9 rows checked", rows_checked));
     require(command_count >= 10, "too few commands");
+
+    // Register reset with reg_ack high and reg_req still held, then the same in test mode
+    for (int mode = 0; mode < 2; mode++) begin
+      fork
+        reg_access(0, ADDR_CENTER, 0, 0, 1, data, aborted);
+        begin
+          while (bfm_state != BFM_HOLD) @(negedge reg_clk);
+          repeat (3) @(negedge reg_clk);
+          check(reg_ack && reg_rdata == model_read(ADDR_CENTER), "held read not acknowledged with its data");
+          test_mode = mode;
+          hold_in_reset = 1;
+          reg_rst_n = 0;
+          repeat (5) @(negedge reg_clk);
+          hold_in_reset = 0;
+          repeat (3) @(negedge reg_clk);
+          reg_rst_n = 1;
+          repeat (4) @(negedge reg_clk);
+          test_mode = 0;
+        end
+      join
+      check(aborted, "held read not abandoned at the register reset");
+      reg_check(ADDR_CENTER);
+    end
+
+    // Register reset at each register-clock edge of the restart after a compute reset. The host
+    // gives up its pending write and leaves other fields on the pins, which must never be performed.
+    gyro_queue.delete();
+    hall_queue.delete();
+    wait_streams_idle();
+    for (int k = 0; k < 16; k++) begin
+      bit [31:0] roll;
+      @(negedge clk);
+      #0.21;
+      rst_n = 0;
+      fork
+        reg_access(1, ADDR_ROLL_GAIN, 32'(1000 + k), 0, 0, data, aborted);
+        begin
+          wait_cycles(14);
+          #0.17;
+          rst_n = 1;
+          repeat (k) @(posedge reg_clk);
+          #1.1;
+          reg_rst_n = 0;
+          reg_req <= 0;
+          reg_we <= 1;
+          reg_addr <= 16'(ADDR_ANGLE_GAIN_X);
+          reg_wdata <= 32'h0000_2A00 + 32'(k);
+          repeat (6) @(posedge reg_clk);
+          #1.3;
+          reg_rst_n = 1;
+        end
+      join
+      reg_check(ADDR_ANGLE_GAIN_X);
+      reg_read_raw(ADDR_ROLL_GAIN, roll, aborted);
+      check(!aborted && (roll == 0 || roll == 1000 + k), $sformatf("write cut by the register reset left ROLL_GAIN %h", roll));
+      model.write(ADDR_ROLL_GAIN, roll);
+    end
+    read_all_registers();
   endtask
 
   // Actuator held off until the Hall stream stalls, then drained in order
