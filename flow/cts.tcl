@@ -1,4 +1,4 @@
-# Ramie-OIS clock tree: root gates, tree, SRAM clock pins and timing with propagated clocks
+# Ramie-OIS clock tree: trunk, root gates, branch trees, SRAM clock buffers and balancing
 set flow $::env(RAMIE_FLOW)
 set database $flow/3_place.odb
 if {[info exists ::env(CTS_INPUT)]} {
@@ -25,18 +25,69 @@ set micron [$block getDbUnitsPerMicron]
 set reports [file dirname $output]/reports
 file mkdir $reports
 
-# Root gates
-# The three branch gates sit together at the die centre, where the trunk from the west clock pin ends.
-# A gate the placer left within 10 um of the centre stays where it is.
-set die [$block getDieArea]
-set centre_x [expr {[$die xMin] + [$die dx] / 2}]
-set centre_y [expr {[$die yMin] + [$die dy] / 2}]
-set clock_net [[$block findBTerm clk] getNet]
+proc master {name} {
+  set found [[ord::get_db] findMaster $name]
+  if {$found eq "NULL"} {
+    error "CTS: no master $name"
+  }
+  return $found
+}
+
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A buffer from input net to a new output net, placed at x y in DBU
+proc new_buffer {name cell input x y} {
+  set inst [odb::dbInst_create $::block [master $cell] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [new_net $name]
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc is_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+# Clock gates
+# Every compute gate moves to LVT and a stronger drive. The root gates drive a branch
+# tree from the die centre, and the leaf gates a local tree, so the gate delay counts
+# twice on most register paths.
+set root_gate_cell ICGx8DC_ASAP7_75t_L
+set leaf_gate_cell ICGx4_ASAP7_75t_L
+set port_net [[$block findBTerm clk] getNet]
 set root_gates {}
 foreach cell [get_cells u_gate_*] {
   set inst [$block findInst [get_full_name $cell]]
   set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] ne $clock_net} {
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] ne $port_net} {
     error "CTS: [$inst getName] is no clock gate on clk"
   }
   lappend root_gates $inst
@@ -45,82 +96,307 @@ if {[llength $root_gates] != 3} {
   error "CTS: expected three root clock gates, found [llength $root_gates]"
 }
 
-set row_height [expr {round(0.27 * $micron)}]
-set moved 0
-foreach inst $root_gates offset {-1 0 1} {
-  lassign [$inst getLocation] x y
-  set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($micron)}]
-  puts [format "CTS: %s at %.1f um from the centre" [$inst getName] $distance]
-  if {$distance > 10.0} {
-    $inst setLocation $centre_x [expr {$centre_y + $offset * 2 * $row_height}]
-    incr moved
+set leaf_gates {}
+foreach net [concat [list $port_net] [lmap gate $root_gates {[$gate findITerm GCLK] getNet}]] {
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[is_gate $inst] && [lsearch -exact $root_gates $inst] < 0} {
+      lappend leaf_gates $inst
+    }
   }
 }
-if {$moved} {
-  detailed_placement
+foreach inst $root_gates {
+  $inst swapMaster [master $root_gate_cell]
+}
+foreach inst $leaf_gates {
+  $inst swapMaster [master $leaf_gate_cell]
+}
+puts "CTS: [llength $root_gates] root gates as $root_gate_cell, [llength $leaf_gates] leaf gates as $leaf_gate_cell"
+
+# Root gates
+# The three branch gates sit together at the die centre, where the trunk ends.
+set die [$block getDieArea]
+set centre_x [expr {[$die xMin] + [$die dx] / 2}]
+set centre_y [expr {[$die yMin] + [$die dy] / 2}]
+set row_height [expr {round(0.27 * $micron)}]
+foreach inst $root_gates offset {-2 0 2} {
+  $inst setLocation $centre_x [expr {$centre_y + $offset * $row_height}]
 }
 
-# SRAM clock pins
-# The tree builder would give the SRAMs a macro tree of their own, apart from the registers.
-# Each SRAM clock pin is taken off its net here and joined afterwards to the leaf net of the
-# nearest register on the same clock net, so it is balanced with the register tree.
-set register_pins {}
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set master [[$iterm getInst] getMaster]
-  if {![$master isBlock] && ![string match ICG* [$master getName]]} {
-    dict set register_pins $iterm 1
+# Trunk
+# A strong buffer right at the pin keeps the port's BUFx2 driving cell lightly loaded.
+# Two more carry the clock on M5 to the root gates at the centre.
+set trunk_cell BUFx16f_ASAP7_75t_L
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set core [$block getCoreArea]
+set trunk_start_x [expr {[$core xMin] + round(1.0 * $micron)}]
+set trunk_end_x [expr {$centre_x - round(4.0 * $micron)}]
+set sinks [loads $port_net]
+set trunk [new_buffer clock_trunk_0 $trunk_cell $port_net $trunk_start_x $pin_y]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+set middle_x [expr {($trunk_start_x + $trunk_end_x) / 2}]
+set middle_y [expr {($pin_y + $centre_y) / 2}]
+set trunk [new_buffer clock_trunk_1 $trunk_cell [[$trunk findITerm Y] getNet] $middle_x $middle_y]
+set trunk [new_buffer clock_trunk_2 $trunk_cell [[$trunk findITerm Y] getNet] $trunk_end_x $centre_y]
+set trunk_net [[$trunk findITerm Y] getNet]
+foreach inst $root_gates {
+  [$inst findITerm CLK] connect $trunk_net
+}
+
+# Always-on branch
+# Its own tap at the end of the trunk, so that it starts where the gated branches start.
+set always_on_tap [new_buffer clock_always_on BUFx12_ASAP7_75t_L $trunk_net $trunk_end_x [expr {$centre_y + 4 * $row_height}]]
+set always_on_net [[$always_on_tap findITerm Y] getNet]
+foreach iterm $sinks {
+  if {[lsearch -exact $root_gates [$iterm getInst]] < 0} {
+    $iterm connect $always_on_net
   }
 }
-set sram_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+
+# Branch nets
+# Each branch net keeps its leaf gates, and gets a register feed buffer for its own
+# registers and one buffer for each SRAM clock pin. The three kinds of load are then
+# balanced against each other by delay buffers ahead of them.
+set branch_nets [list always-on $always_on_net]
+foreach inst $root_gates {
+  regexp {u_gate_([a-z]+)} [$inst getName] -> branch
+  lappend branch_nets $branch [[$inst findITerm GCLK] getNet]
+}
+
+set group_roots {}
+set feeds {}
+set sram_count 0
+foreach {branch net} $branch_nets {
+  set registers {}
+  set srams {}
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams $iterm
+    } elseif {![is_gate $inst]} {
+      lappend registers $iterm
+    }
   }
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-    if {![get_property $pin is_clock]} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    lassign [$iterm getAvgXY] found sram_x sram_y
-    set nearest ""
-    set best 1e30
-    foreach other [$net getITerms] {
-      if {![dict exists $register_pins $other]} {
-        continue
-      }
-      lassign [$other getAvgXY] found x y
-      set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-      if {$distance < $best} {
-        set best $distance
-        set nearest $other
-      }
-    }
-    if {$nearest eq ""} {
-      error "CTS: no register shares the clock net [$net getName] of [get_full_name $pin]"
-    }
-    lappend sram_pins [list $iterm [[$nearest getInst] getName] [[$nearest getMTerm] getName]]
+  lassign [centroid $registers] x y
+  set source $net
+  if {$branch eq "always-on"} {
+    set source $trunk_net
+  }
+  set feed [new_buffer clock_registers_$branch BUFx12_ASAP7_75t_L $source $x $y]
+  foreach iterm $registers {
     $iterm disconnect
+    $iterm connect [[$feed findITerm Y] getNet]
+  }
+  dict set group_roots [$feed getName] $branch
+  lappend feeds $feed
+  foreach iterm $srams {
+    lassign [$iterm getAvgXY] found x y
+    set buffer [new_buffer clock_sram_$sram_count BUFx12_ASAP7_75t_L $net $x $y]
+    incr sram_count
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm Y] getNet]
+    dict set group_roots [$buffer getName] $branch
+  }
+  puts "CTS: branch $branch, [llength $registers] registers, [llength $srams] SRAM clock pins"
+}
+detailed_placement
+
+# The tree builder moves the driver of a net it builds toward that net's loads. The
+# trunk, the gates at its end and the branch buffers are held where they were placed.
+set held {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_} [$inst getName]] || [lsearch -exact $root_gates $inst] >= 0} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
   }
 }
-puts "CTS: [llength $sram_pins] SRAM clock pins set aside"
 
 # Tree
-# The tree gets no non-default rule, because repair_timing on such a tree stops with ODB-0445.
+# Every branch net, register net and gated net gets its own tree, and nothing is built
+# over the trunk. The tree gets no non-default rule, because repair_timing on such a
+# tree stops with ODB-0445.
+set register_port_net [[$block findBTerm reg_clk] getNet]
+set tree_nets [lmap feed $feeds {[[$feed findITerm Y] getNet] getName}]
+foreach {branch net} [concat $branch_nets [list register $register_port_net]] {
+  lappend tree_nets [$net getName]
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[is_gate $inst] || [string match clock_registers_* [$inst getName]]} {
+      lappend tree_nets [[[$inst getFirstOutput] getNet] getName]
+    }
+  }
+}
+set tree_nets [lsort -unique $tree_nets]
+puts "CTS: [llength $tree_nets] nets for the tree builder"
+
 repair_clock_inverters
 clock_tree_synthesis \
-  -buf_list BUFx12_ASAP7_75t_L \
-  -root_buf BUFx12_ASAP7_75t_L \
+  -clk_nets $tree_nets \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L \
+  -distance_between_buffers 40 \
   -sink_clustering_enable \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 20 \
   -repair_clock_nets \
   -apply_ndr none
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
 
-foreach entry $sram_pins {
-  lassign $entry iterm register pin_name
-  set net [[[$block findInst $register] findITerm $pin_name] getNet]
-  puts "CTS: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$net getName] of $register"
-  $iterm connect $net
+# Balancing
+set ::clock_tree_built 1
+read_sdc $::env(RAMIE_ROOT)/constraints/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+
+# STA pins of the registers by odb pin, since their names carry escaped brackets
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_pins [sta::sta_to_db_pin $pin] $pin
+}
+
+proc sta_pin {iterm} {
+  if {[dict exists $::register_pins $iterm]} {
+    return [dict get $::register_pins $iterm]
+  }
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Slow-corner late arrival of the rising clk edge at a pin, in ps
+proc arrival {pin} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
+      continue
+    }
+    if {$corner eq "slow" && $clock eq "clk"} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc is_pass_through {inst} {
+  if {[is_gate $inst]} {
+    return 1
+  }
+  if {[[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+  expr {$cell ne "" && [get_property $cell is_buffer]}
+}
+
+# Latest arrival at the registers and SRAM pins below an input pin
+proc latest_below {iterm} {
+  set inst [$iterm getInst]
+  if {![is_pass_through $inst]} {
+    return [arrival [sta_pin $iterm]]
+  }
+  set latest ""
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return ""
+  }
+  foreach next [loads [$output getNet]] {
+    set time [latest_below $next]
+    if {$time ne "" && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  return $latest
+}
+
+# The loads that start a group below a branch net: leaf gates, register feeds and SRAM buffers
+proc groups_below {net} {
+  set found {}
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    if {[is_gate $inst] || [dict exists $::group_roots [$inst getName]] || ![is_pass_through $inst]} {
+      lappend found $iterm
+    } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found {*}[groups_below [$output getNet]]
+    }
+  }
+  return $found
+}
+
+# Delay buffers ahead of a pin, one per whole step of lateness, so that no group
+# is pushed past the latest one
+set delay_cell BUFx2_ASAP7_75t_R
+set delay_step 28.0
+set delay_count 0
+proc delay_pin {iterm time} {
+  set count [expr {int($time / $::delay_step)}]
+  lassign [$iterm getAvgXY] found x y
+  set location [list [expr {$x / double($::micron)}] [expr {$y / double($::micron)}]]
+  set pin [sta_pin $iterm]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $::delay_cell -load_pins [list $pin] -location $location \
+      -buffer_name clock_delay_$::delay_count -net_name clock_delay_$::delay_count
+    incr ::delay_count
+  }
+  return $count
+}
+
+proc update_timing {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# Within each branch, the early groups wait for the latest one.
+update_timing
+foreach {branch net} $branch_nets {
+  set times {}
+  foreach iterm [groups_below $net] {
+    set time [latest_below $iterm]
+    if {$time ne ""} {
+      lappend times [list $time $iterm]
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[lmap entry $times {lindex $entry 0}]]
+  set added 0
+  foreach entry $times {
+    lassign $entry time iterm
+    incr added [delay_pin $iterm [expr {$latest - $time}]]
+  }
+  puts [format "CTS: branch %s, %d groups, latest %.1f ps, %d delay buffers" $branch [llength $times] $latest $added]
+}
+
+# Across branches, at the root gates and the always-on tap
+update_timing
+set times {}
+set always_on_registers [[$block findInst clock_registers_always-on] findITerm Y]
+foreach {branch net} [concat $branch_nets [list always-on-registers [$always_on_registers getNet]]] {
+  set driver [[$net getFirstOutput] getInst]
+  set input [expr {[is_gate $driver] ? [$driver findITerm CLK] : [$driver findITerm A]}]
+  set latest ""
+  foreach iterm [groups_below $net] {
+    set time [latest_below $iterm]
+    if {$time ne "" && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  lappend times [list $latest $input $branch]
+}
+set latest [tcl::mathfunc::max {*}[lmap entry $times {lindex $entry 0}]]
+foreach entry $times {
+  lassign $entry time input branch
+  set added [delay_pin $input [expr {$latest - $time}]]
+  puts [format "CTS: branch %s latest %.1f ps, %d delay buffers ahead" $branch $time $added]
 }
 
 detailed_placement
@@ -128,7 +404,6 @@ check_placement -verbose
 
 # Timing with the tree
 # Port budgets follow the mean register arrival once the tree is built, so the constraints are read again.
-set ::clock_tree_built 1
 read_sdc $::env(RAMIE_ROOT)/constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
