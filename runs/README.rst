@@ -1,15 +1,80 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Timing is at SS with
-ideal clocks until the tree is built, and hold at FF. A record of each run
-that decided something is beside this table.
+Each row is one run of the flow on the full design. Setup is at SS and hold
+at FF, with ideal clocks until a tree is built. A record of each run that
+decided something is beside this table.
 
-===  ============================  ==========  =========  ========  ==========  ========  =====  =========  ==========================
-Run  Stage reached                 WNS (ps)    TNS (ns)   Hold      Overflow    DRC       Cells  Area um2   Record
-===  ============================  ==========  =========  ========  ==========  ========  =====  =========  ==========================
-1    placement                     -178.4      -46.2      -12.1     not routed  not run   75424  13707      r01_first_placement.rst
-2    placement with setup repair   0 (+18.6)   0          -11.9     not routed  not run   68416  12916      r02_delay_mapping.rst
-3    trial tree on run 1           -231.9      not read   -115.0    not routed  not run   75424  13707      r03_trial_tree.rst
-4    placement, gated resets       0 (+13.1)   0          -12.2     not routed  not run   68021  13074      r04_gated_resets.rst
-===  ============================  ==========  =========  ========  ==========  ========  =====  =========  ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 1
+     - placement
+     - -178.4
+     - -46.2
+     - -12.1
+     - not routed
+     - not run
+     - 75,424
+     - 13,707
+     - r01_first_placement.rst
+   * - 2
+     - placement with setup repair
+     - 0 (worst +18.6)
+     - 0
+     - -11.9
+     - not routed
+     - not run
+     - 68,416
+     - 12,916
+     - r02_delay_mapping.rst
+   * - 3
+     - trial tree on run 1
+     - -231.9
+     - not read
+     - -115.0
+     - not routed
+     - not run
+     - 75,424
+     - 13,707
+     - r03_trial_tree.rst
+   * - 4
+     - placement, gated resets
+     - 0 (worst +13.1)
+     - 0
+     - -12.2
+     - not routed
+     - not run
+     - 68,021
+     - 13,074
+     - r04_gated_resets.rst
+   * - 5
+     - tree with its own trunk on run 4
+     - -32.5
+     - -0.15
+     - not read
+     - not routed
+     - not run
+     - not read
+     - not read
+     - r05_tree_structure.rst
+   * - 6
+     - power ratios on run 4
+     - as run 4
+     - as run 4
+     - as run 4
+     - not routed
+     - not run
+     - 68,021
+     - 13,074
+     - r06_power_placed.rst
