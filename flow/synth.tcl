@@ -28,8 +28,12 @@ techmap -map $::env(LATCH_MAP_FILE)
 # A register with a synchronous reset and an enable keeps its enable out of reach of
 # clockgate, so the reset is folded into the data and the enable widened to cover it.
 # Their test enables are tied low here and moved to scan_en when the scan flops go in.
+# The widened enables are made once a bit, so equal ones are merged before the gates
+# are inferred, or every bit of a register would get a gate of its own.
 dffunmap -srst-only
 opt_dff -nosdff
+opt_merge
+opt_clean
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE
 
 # Flops and logic

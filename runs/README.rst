@@ -78,3 +78,13 @@ decided something is beside this table.
      - 68,021
      - 13,074
      - r06_power_placed.rst
+   * - 7
+     - placement, merged enables
+     - 0 (worst +29.9)
+     - 0
+     - -12.1
+     - not routed
+     - not run
+     - 67,136
+     - 12,893
+     - r07_merged_enables.rst
