@@ -30,13 +30,22 @@ FLOORPLAN_INPUTS := flow/load.tcl flow/floorplan.tcl flow/scan.tcl
 PDN_INPUTS := flow/load.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/load.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc
 CTS_INPUTS := flow/load.tcl flow/cts.tcl constraints/func.sdc
+CTS_REPAIR_INPUTS := flow/load.tcl flow/cts_repair.tcl constraints/func.sdc
+ROUTE_INPUTS := flow/load.tcl flow/route.tcl constraints/func.sdc
+FINAL_INPUTS := flow/load.tcl flow/final.tcl constraints/func.sdc
+GDS_INPUTS := flow/gds.py
 
-.PHONY: synth floorplan place cts clock-tree-check ci ci-bench ci-early ci-floorplan clean FORCE
+.PHONY: synth floorplan place cts cts-repair route final gds clock-tree-check signoff signoff-run
+.PHONY: ci ci-bench ci-early ci-floorplan clean FORCE
 
 synth: $(FLOW)/1_synth.odb
 floorplan: $(FLOW)/2_2_pdn.odb
 place: $(FLOW)/3_place.odb
 cts: $(FLOW)/4_cts.odb
+cts-repair: $(FLOW)/4_2_cts_repair.odb
+route: $(FLOW)/5_route.odb
+final: $(FLOW)/6_final.odb
+gds: $(FLOW)/6_final.gds
 
 # Content stamps
 # A stage reruns only when the hash of its inputs, and of the stage before it, changes.
@@ -62,6 +71,18 @@ $(FLOW)/3_place.stamp: $(FLOW)/2_2_pdn.stamp FORCE
 $(FLOW)/4_cts.stamp: $(FLOW)/3_place.stamp FORCE
 	$(call stamp,$(FLOW)/3_place.stamp $(CTS_INPUTS))
 
+$(FLOW)/4_2_cts_repair.stamp: $(FLOW)/4_cts.stamp FORCE
+	$(call stamp,$(FLOW)/4_cts.stamp $(CTS_REPAIR_INPUTS))
+
+$(FLOW)/5_route.stamp: $(FLOW)/4_2_cts_repair.stamp FORCE
+	$(call stamp,$(FLOW)/4_2_cts_repair.stamp $(ROUTE_INPUTS))
+
+$(FLOW)/6_final.stamp: $(FLOW)/5_route.stamp FORCE
+	$(call stamp,$(FLOW)/5_route.stamp $(FINAL_INPUTS))
+
+$(FLOW)/6_gds.stamp: $(FLOW)/6_final.stamp FORCE
+	$(call stamp,$(FLOW)/6_final.stamp $(GDS_INPUTS))
+
 # Stages
 $(FLOW)/1_synth.odb: $(FLOW)/1_synth.stamp
 	$(ORFS) clean_synth
@@ -81,16 +102,40 @@ $(FLOW)/3_place.odb: $(FLOW)/3_place.stamp $(FLOW)/2_2_pdn.odb
 $(FLOW)/4_cts.odb: $(FLOW)/4_cts.stamp $(FLOW)/3_place.odb
 	$(OPENROAD) -log $(FLOW)/4_cts.log flow/cts.tcl
 
+$(FLOW)/4_2_cts_repair.odb: $(FLOW)/4_2_cts_repair.stamp $(FLOW)/4_cts.odb
+	$(OPENROAD) -log $(FLOW)/4_2_cts_repair.log flow/cts_repair.tcl
+
+$(FLOW)/5_route.odb: $(FLOW)/5_route.stamp $(FLOW)/4_2_cts_repair.odb
+	$(OPENROAD) -log $(FLOW)/5_route.log flow/route.tcl
+
+# The DEF, netlist and SPEF are written by the same run.
+$(FLOW)/6_final.odb: $(FLOW)/6_final.stamp $(FLOW)/5_route.odb
+	$(OPENROAD) -log $(FLOW)/6_final.log flow/final.tcl
+
+$(FLOW)/6_final.gds: $(FLOW)/6_gds.stamp $(FLOW)/6_final.odb
+	klayout -zz -r flow/gds.py > $(FLOW)/6_gds.log 2>&1 || { tail -20 $(FLOW)/6_gds.log; exit 1; }
+	tail -3 $(FLOW)/6_gds.log
+
 # Insertion delay and skew at every compute sink, SRAM clock pins included
 clock-tree-check: $(FLOW)/4_cts.odb
 	$(OPENROAD) -log $(FLOW)/clock_tree_check.log scripts/clock_tree_check.tcl
+
+# Sign-off
+# Every stage is rebuilt from a clean build folder, and the project's own checks run
+# even when the command fails (make -k), so one run shows every failure.
+signoff:
+	rm -rf $(FLOW) build/signoff-full
+	$(MAKE) -k signoff-run clock-tree-check ci-floorplan
+
+signoff-run: $(FLOW)/6_final.odb $(FLOW)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --out build/signoff-full -j $(THREADS)
 
 # Continuous integration
 # Each part runs even when an earlier one fails (make -k), so one run shows every failure.
 ci: ci-bench ci-early ci-floorplan
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-ci -j $(THREADS)
 
 ci-early: $(FLOW)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_place.odb --out build/signoff-early -j $(THREADS)

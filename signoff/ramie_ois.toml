@@ -1,10 +1,14 @@
 include = "signoff/ramie_ois.limits.toml"
 design = "design.json"
 
+# The build folder; a run on another copy of the flow passes -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"

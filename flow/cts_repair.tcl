@@ -1,0 +1,71 @@
+# Ramie-OIS timing repair on the built tree
+set flow $::env(RAMIE_FLOW)
+set database $flow/4_cts.odb
+source $::env(RAMIE_ROOT)/flow/load.tcl
+
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+set_thread_count $::env(RAMIE_THREADS)
+estimate_parasitics -placement
+
+# Constraints with the tree
+# Port budgets count from the mean register arrival, which exists only now that the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(RAMIE_ROOT)/constraints/func.sdc
+
+# Scan enable and test mode stay free, so that the shift paths get hold repair too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+puts "Before repair"
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1
+
+# Setup
+repair_timing -setup -setup_margin 0 -verbose
+
+# Hold at both corners
+# The SRAM inputs need 50 ps of hold, 55 with the macro derate, against cells that the
+# placement estimate times a few ps faster than extraction does. A 15 ps margin keeps
+# those inputs and the scan shift paths clear after routing.
+# The first call stops with RSZ-0064 while the SRAM inputs, which need a chain of about
+# ten buffers each, are still short. A second call from the new netlist completes them.
+repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 15 -verbose
+
+# Setup again
+# The hold buffers cost a few ps on some setup paths.
+repair_timing -setup -setup_margin 0 -verbose
+
+# Legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $flow/4_2_cts_repair.odb
+
+# Reports
+set reports $flow/reports
+file mkdir $reports
+
+proc report_to {name script} {
+  sta::redirect_file_begin $::reports/$name
+  uplevel 1 $script
+  sta::redirect_file_end
+}
+
+estimate_parasitics -placement
+report_to 4_2_cts_repair_setup.txt { report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 }
+report_to 4_2_cts_repair_hold.txt { report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 }
+report_to 4_2_cts_repair_electrical.txt { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+report_to 4_2_cts_repair_area.txt { report_design_area }
+report_to 4_2_cts_repair_cells.txt { report_cell_usage -verbose }
+puts "After repair"
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
