@@ -88,3 +88,13 @@ decided something is beside this table.
      - 67,136
      - 12,893
      - r07_merged_enables.rst
+   * - 8
+     - routed, whole sign-off run
+     - -8.8 (func, extracted)
+     - -0.012
+     - -1.1
+     - 0
+     - 2
+     - 75,379
+     - 14,289
+     - r08_first_full_pass.rst
