@@ -36,7 +36,7 @@ FINAL_INPUTS := flow/load.tcl flow/final.tcl constraints/func.sdc
 GDS_INPUTS := flow/gds.py
 
 .PHONY: synth floorplan place cts cts-repair route final gds clock-tree-check signoff signoff-run
-.PHONY: ci ci-bench ci-early ci-floorplan clean FORCE
+.PHONY: ci ci-bench ci-early ci-floorplan fourstate scan-flush power-ratios picture clean FORCE
 
 synth: $(FLOW)/1_synth.odb
 floorplan: $(FLOW)/2_2_pdn.odb
@@ -125,7 +125,25 @@ clock-tree-check: $(FLOW)/4_cts.odb
 # even when the command fails (make -k), so one run shows every failure.
 signoff:
 	rm -rf $(FLOW) build/signoff-full
-	$(MAKE) -k signoff-run clock-tree-check ci-floorplan
+	$(MAKE) -k signoff-run clock-tree-check ci-floorplan fourstate scan-flush power-ratios
+
+# The project's own checks
+fourstate:
+	scripts/fourstate.sh build/fourstate
+
+scan-flush: $(FLOW)/6_final.odb
+	scripts/scan_flush.sh $(FLOW)/6_final.odb build/scan_flush
+
+power-ratios: $(FLOW)/6_final.odb
+	scripts/power_ratios.sh $(FLOW)/6_final.odb build/power_ratios
+
+# Layout picture for the README, from the database that PICTURE names
+PICTURE ?= $(FLOW)/3_place.odb
+picture:
+	mkdir -p build/picture
+	printf 'read_db %s\nwrite_def build/picture/layout.def\n' $(PICTURE) > build/picture/def.tcl
+	$(OPENROAD) build/picture/def.tcl
+	python3 scripts/layout_picture.py build/picture/layout.def doc/layout.png
 
 signoff-run: $(FLOW)/6_final.odb $(FLOW)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --out build/signoff-full -j $(THREADS)
