@@ -20,7 +20,10 @@ export ADDITIONAL_LIBS = $(foreach macro,$(RAMIE_MACROS),$(PLATFORM_DIR)/lib/NLD
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# No FSM extraction: it recoded the residual unit's search machine to one-hot, whose
+# unreachable states then behaved unlike the RTL's, and the netlist no longer matched the
+# RTL from arbitrary start states (sign-off's rtl check, 104 registers differing).
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 909
 # Despite its name this script maps for delay against the clock period. The default
 # one left the multipliers' partial-product stages at about 30 logic levels.

@@ -38,6 +38,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the leaf clock gates' test enables are added after synthesis"
 
+# Registers that synthesis removed or merged
+[[retimed]]
+registers = [
+  "row_width_copy[0]",
+  "u_grid.row_base_even[2]",
+  "u_grid.row_base_odd[1]", "u_grid.row_base_odd[7]",
+  "u_grid.u_bottom_dx.product_0[0]", "u_grid.u_bottom_dx.product_0[1]", "u_grid.u_bottom_dx.product_0[2]", "u_grid.u_bottom_dx.product_0[3]", "u_grid.u_bottom_dx.product_0[4]", "u_grid.u_bottom_dx.product_0[5]",
+  "u_grid.u_bottom_dx.sum_low[0]", "u_grid.u_bottom_dx.sum_low[1]", "u_grid.u_bottom_dx.sum_low[2]", "u_grid.u_bottom_dx.sum_low[3]", "u_grid.u_bottom_dx.sum_low[4]", "u_grid.u_bottom_dx.sum_low[5]", "u_grid.u_bottom_dx.sum_low[6]", "u_grid.u_bottom_dx.sum_low[7]", "u_grid.u_bottom_dx.sum_low[8]", "u_grid.u_bottom_dx.sum_low[9]", "u_grid.u_bottom_dx.sum_low[10]", "u_grid.u_bottom_dx.sum_low[11]",
+  "u_grid.u_bottom_dy.product_0[0]", "u_grid.u_bottom_dy.product_0[1]", "u_grid.u_bottom_dy.product_0[2]", "u_grid.u_bottom_dy.product_0[3]", "u_grid.u_bottom_dy.product_0[4]", "u_grid.u_bottom_dy.product_0[5]",
+  "u_grid.u_bottom_dy.sum_low[0]", "u_grid.u_bottom_dy.sum_low[1]", "u_grid.u_bottom_dy.sum_low[2]", "u_grid.u_bottom_dy.sum_low[3]", "u_grid.u_bottom_dy.sum_low[4]", "u_grid.u_bottom_dy.sum_low[5]", "u_grid.u_bottom_dy.sum_low[6]", "u_grid.u_bottom_dy.sum_low[7]", "u_grid.u_bottom_dy.sum_low[8]", "u_grid.u_bottom_dy.sum_low[9]", "u_grid.u_bottom_dy.sum_low[10]", "u_grid.u_bottom_dy.sum_low[11]",
+  "u_grid.u_node_dx.product_0[0]", "u_grid.u_node_dx.product_0[1]", "u_grid.u_node_dx.product_0[2]", "u_grid.u_node_dx.product_0[3]", "u_grid.u_node_dx.product_0[4]", "u_grid.u_node_dx.product_0[5]",
+  "u_grid.u_node_dx.sum_low[0]", "u_grid.u_node_dx.sum_low[1]", "u_grid.u_node_dx.sum_low[2]", "u_grid.u_node_dx.sum_low[3]", "u_grid.u_node_dx.sum_low[4]", "u_grid.u_node_dx.sum_low[5]", "u_grid.u_node_dx.sum_low[6]", "u_grid.u_node_dx.sum_low[7]", "u_grid.u_node_dx.sum_low[8]", "u_grid.u_node_dx.sum_low[9]", "u_grid.u_node_dx.sum_low[10]", "u_grid.u_node_dx.sum_low[11]",
+  "u_grid.u_node_dy.product_0[0]", "u_grid.u_node_dy.product_0[1]", "u_grid.u_node_dy.product_0[2]", "u_grid.u_node_dy.product_0[3]", "u_grid.u_node_dy.product_0[4]", "u_grid.u_node_dy.product_0[5]",
+  "u_grid.u_node_dy.sum_low[0]", "u_grid.u_node_dy.sum_low[1]", "u_grid.u_node_dy.sum_low[2]", "u_grid.u_node_dy.sum_low[3]", "u_grid.u_node_dy.sum_low[4]", "u_grid.u_node_dy.sum_low[5]", "u_grid.u_node_dy.sum_low[6]", "u_grid.u_node_dy.sum_low[7]", "u_grid.u_node_dy.sum_low[8]", "u_grid.u_node_dy.sum_low[9]", "u_grid.u_node_dy.sum_low[10]", "u_grid.u_node_dy.sum_low[11]",
+  "u_grid.u_top_dx.product_0[0]", "u_grid.u_top_dx.product_0[1]", "u_grid.u_top_dx.product_0[2]", "u_grid.u_top_dx.product_0[3]", "u_grid.u_top_dx.product_0[4]", "u_grid.u_top_dx.product_0[5]",
+  "u_grid.u_top_dx.sum_low[0]", "u_grid.u_top_dx.sum_low[1]", "u_grid.u_top_dx.sum_low[2]", "u_grid.u_top_dx.sum_low[3]", "u_grid.u_top_dx.sum_low[4]", "u_grid.u_top_dx.sum_low[5]", "u_grid.u_top_dx.sum_low[6]", "u_grid.u_top_dx.sum_low[7]", "u_grid.u_top_dx.sum_low[8]", "u_grid.u_top_dx.sum_low[9]", "u_grid.u_top_dx.sum_low[10]", "u_grid.u_top_dx.sum_low[11]",
+  "u_grid.u_top_dy.product_0[0]", "u_grid.u_top_dy.product_0[1]", "u_grid.u_top_dy.product_0[2]", "u_grid.u_top_dy.product_0[3]", "u_grid.u_top_dy.product_0[4]", "u_grid.u_top_dy.product_0[5]",
+  "u_grid.u_top_dy.sum_low[0]", "u_grid.u_top_dy.sum_low[1]", "u_grid.u_top_dy.sum_low[2]", "u_grid.u_top_dy.sum_low[3]", "u_grid.u_top_dy.sum_low[4]", "u_grid.u_top_dy.sum_low[5]", "u_grid.u_top_dy.sum_low[6]", "u_grid.u_top_dy.sum_low[7]", "u_grid.u_top_dy.sum_low[8]", "u_grid.u_top_dy.sum_low[9]", "u_grid.u_top_dy.sum_low[10]", "u_grid.u_top_dy.sum_low[11]",
+  "u_lineseq.g_lane[0].u_lane.bias[7]",
+  "u_residual.u_multiplier.low_product[0]", "u_residual.u_multiplier.low_product[1]", "u_residual.u_multiplier.low_product[2]", "u_residual.u_multiplier.low_product[3]", "u_residual.u_multiplier.low_product[4]", "u_residual.u_multiplier.low_product[5]", "u_residual.u_multiplier.low_product[6]", "u_residual.u_multiplier.low_product[7]",
+]
+reason = "synthesis removed these register bits or merged them into others of equal next state (lane 0's bias is the constant 128 plus nothing, the row bases hold a 4-bit row times 17 so that one bit repeats another, and the interpolators' and the residual multiplier's low partial-product and sum bits); sign-off reports them as registers of the RTL with no partner in the netlist, and what they feed is compared over its random runs"
+
 # Register-port crossings
 [[crossing]]
 scheme = "synchroniser"
