@@ -91,6 +91,7 @@ module ramie_ois_tb;
 
   // Run bookkeeping
   string  test_name = "";
+  bit     hold_data = 0;
   int     lanes = 2;
   int     errors = 0;
   longint checks = 0;
@@ -718,7 +719,7 @@ module ramie_ois_tb;
         void'(gyro_queue.pop_front());
       end else begin
         gyro_valid <= 0;
-        gyro_data <= {noise(), noise()};
+        if (!hold_data) gyro_data <= {noise(), noise()};
       end
     end
     if (!hall_valid || hall_taken) begin
@@ -728,7 +729,7 @@ module ramie_ois_tb;
         void'(hall_queue.pop_front());
       end else begin
         hall_valid <= 0;
-        hall_data <= noise();
+        if (!hold_data) hall_data <= noise();
       end
     end
     case (act_mode)
@@ -741,7 +742,7 @@ module ramie_ois_tb;
   function automatic void drive_lines();
     bit blank = 0;
     bit start = 0;
-    int row = noise() % 8192;
+    int row = hold_data ? int'(line_row) : noise() % 8192;
     blank_expect_next = EXPECT_ANY;
     start_expect_next = EXPECT_ANY;
     for (int i = line_queue.size() - 1; i >= 0; i--) begin
@@ -828,6 +829,7 @@ module ramie_ois_tb;
   function automatic void start_access();
     int index;
     if (reg_ops.size() == 0) begin
+      if (hold_data) return;
       reg_we <= noise() % 2;
       reg_addr <= noise();
       reg_wdata <= noise();
@@ -1166,6 +1168,10 @@ module ramie_ois_tb;
 
   initial begin : run
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+
+    // The power runs hold each data input between strobes, as the sensor hub and the resampler do, to keep port noise out of the activity.
+    hold_data = test_name == "workload" || test_name == "idle" || test_name == "rec4k30";
+
     case (test_name)
       "basic":         test_basic();
       "regport":       test_regport();
