@@ -56,14 +56,23 @@ set_output_delay {*}$register -max $port_budget $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
 # Register-port crossings
-# Capture still crosses between the two functional domains through their synchronizers, so those paths keep
-# the functional bound of one compute cycle and no hold check, as the tester's two clocks need not be aligned.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Capture still crosses between the two functional domains through their synchronizers, so the paths from
+# the registers of one clock to those of the other keep the functional bound of one compute cycle, and
+# between the clocks no hold is checked, as the tester's two clocks need not be aligned. The bound names
+# the registers, not the clocks: scan_en enters the flops of both domains and is timed at its port budget
+# within the test period, which a bound from the compute clock would cut to one compute cycle.
+set compute_registers [all_registers -clock clk]
+set register_registers [all_registers -clock reg_clk]
+set_max_delay 909 -ignore_clock_latency -from $register_registers -to $compute_registers
+set_max_delay 909 -ignore_clock_latency -from $compute_registers -to $register_registers
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Asynchronous resets
 # Both resets assert at the pin with no clock, so the pin's paths are bounded to one compute cycle with no hold check.
+# In test mode the pins also reach the outputs through the outputs' reset terms (a valid or last flag is held low
+# in reset), which functional mode takes from the synchronizer's flop. The tester moves a reset pin only between
+# patterns and never strobes an output in the same test cycle, so those paths are not timed.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -from [get_ports {rst_n reg_rst_n}] -to [all_outputs]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -15,8 +15,7 @@ set ::clock_tree_built 1
 read_sdc $::env(RAMIE_ROOT)/constraints/func.sdc
 
 # Scan enable and test mode stay free, so that the shift paths get hold repair too.
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en test_mode}]
+free_test_ports
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement

@@ -100,13 +100,17 @@ place_sram [lindex $log_rams 1] $log_east $log_y MY
 # Mesh banks, one stacked pair each side of the grid logic against the south edge
 set mesh_width 8.36
 set mesh_height 42.0
+# A stacked pair stands 0.96 um apart: abutted, the M4 shapes along the two edges broke
+# the deck's M4 spacing at the pin columns.
+set mesh_gap 0.96
 set mesh_y [expr {ceil($bottom / 0.048) * 0.048}]
+set upper_y [expr {$mesh_y + $mesh_height + $mesh_gap}]
 set west_x [expr {$left + 0.3 * $width}]
 set east_x [expr {$left + 0.6 * $width - $mesh_width}]
 place_sram [lindex $mesh_rams 0] $west_x $mesh_y MY
-place_sram [lindex $mesh_rams 1] $west_x [expr {$mesh_y + $mesh_height}] MY
+place_sram [lindex $mesh_rams 1] $west_x $upper_y MY
 place_sram [lindex $mesh_rams 2] $east_x $mesh_y R0
-place_sram [lindex $mesh_rams 3] $east_x [expr {$mesh_y + $mesh_height}] R0
+place_sram [lindex $mesh_rams 3] $east_x $upper_y R0
 
 # Warp line on the grid's east side against the north edge, pins toward the lanes
 set warp_height 28.0

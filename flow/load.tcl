@@ -26,3 +26,17 @@ read_db $database
 
 # Cells kept out of repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Test ports in the flow
+# The flow reads the functional constraints with scan_en and test_mode free, so that the
+# tree keeps both enables of every clock gate and the shift paths get hold repair.
+# scan_en gets hold repair from its own port too, since sign-off times its hold in the scan
+# mode. Its setup is left out here: shift runs at the test period, where the scan mode gives
+# the port 4 ns, and the functional budget of 364 ps against a fanout of every flop would
+# only drive upsizing that no mode needs. test_mode is constant in each mode, held by case
+# analysis at sign-off, so none of its paths is timed here.
+proc free_test_ports {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -from [get_ports test_mode]
+}

@@ -3,12 +3,9 @@ set database $::env(RAMIE_FLOW)/2_2_pdn.odb
 source $::env(RAMIE_ROOT)/flow/load.tcl
 read_sdc $::env(RAMIE_ROOT)/constraints/func.sdc
 
-# Scan enable and test mode are left free in the flow, so that repair buffers their
-# nets and the shift paths as well. Sign-off holds them by case analysis in each mode.
-# Their own paths count in the scan mode at 10 ns, so here they are left out of timing
-# and their nets are repaired for slew and load only.
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en test_mode}]
+# Scan enable and test mode are left free in the flow (load.tcl says how), so that repair
+# buffers their nets and the shift paths as well.
+free_test_ports
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source $::env(RAMIE_ROOT)/flow/scan.tcl
@@ -44,7 +41,7 @@ write_db $flow/3_2_place_global.odb
 # Electrical repair
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 write_db $flow/3_3_resized.odb
 
 # Legalization
