@@ -13,8 +13,7 @@ read_sdc $::env(RAMIE_ROOT)/constraints/func.sdc
 
 # Scan enable and test mode stay free as in placement, so the root and leaf gates
 # keep both enables and the shift paths are repaired later.
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en test_mode}]
+free_test_ports
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -55,7 +54,8 @@ proc new_buffer {name cell input x y} {
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [new_net $name]
+  # The net takes a name of its own, since a netlist cannot hold a wire and a cell of one name.
+  set output [new_net ${name}_out]
   [$inst findITerm Y] connect $output
   return $inst
 }
@@ -77,11 +77,12 @@ proc is_gate {inst} {
 }
 
 # Clock gates
-# Every compute gate moves to LVT and a stronger drive. The root gates drive a branch
-# tree from the die centre, and the leaf gates a local tree, so the gate delay counts
-# twice on most register paths.
-set root_gate_cell ICGx8DC_ASAP7_75t_L
-set leaf_gate_cell ICGx4_ASAP7_75t_L
+# Every compute gate, tree buffer and trunk buffer is SLVT, and the gates get a stronger
+# drive. In LVT the eleven stages from the pin to the latest flop took 420 ps, against a
+# cap of 350. The root gates drive a branch tree from the die centre, and the leaf gates
+# a local tree, so the gate delay counts twice on most register paths.
+set root_gate_cell ICGx8DC_ASAP7_75t_SL
+set leaf_gate_cell ICGx4_ASAP7_75t_SL
 set port_net [[$block findBTerm clk] getNet]
 set root_gates {}
 foreach cell [get_cells u_gate_*] {
@@ -125,8 +126,9 @@ foreach inst $root_gates offset {-2 0 2} {
 
 # Trunk
 # A strong buffer right at the pin keeps the port's BUFx2 driving cell lightly loaded.
-# Two more carry the clock on M5 to the root gates at the centre.
-set trunk_cell BUFx16f_ASAP7_75t_L
+# One more, 4 um short of the centre, drives the root gates. A third stage at the middle
+# cost about 31 ps against the 20 ps that the 47 um of M5 wire it saves would take.
+set trunk_cell BUFx16f_ASAP7_75t_SL
 set pin_box [[$block findBTerm clk] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set core [$block getCoreArea]
@@ -137,10 +139,7 @@ set trunk [new_buffer clock_trunk_0 $trunk_cell $port_net $trunk_start_x $pin_y]
 foreach iterm $sinks {
   $iterm disconnect
 }
-set middle_x [expr {($trunk_start_x + $trunk_end_x) / 2}]
-set middle_y [expr {($pin_y + $centre_y) / 2}]
-set trunk [new_buffer clock_trunk_1 $trunk_cell [[$trunk findITerm Y] getNet] $middle_x $middle_y]
-set trunk [new_buffer clock_trunk_2 $trunk_cell [[$trunk findITerm Y] getNet] $trunk_end_x $centre_y]
+set trunk [new_buffer clock_trunk_1 $trunk_cell [[$trunk findITerm Y] getNet] $trunk_end_x $centre_y]
 set trunk_net [[$trunk findITerm Y] getNet]
 foreach inst $root_gates {
   [$inst findITerm CLK] connect $trunk_net
@@ -148,7 +147,7 @@ foreach inst $root_gates {
 
 # Always-on branch
 # Its own tap at the end of the trunk, so that it starts where the gated branches start.
-set always_on_tap [new_buffer clock_always_on BUFx12_ASAP7_75t_L $trunk_net $trunk_end_x [expr {$centre_y + 4 * $row_height}]]
+set always_on_tap [new_buffer clock_always_on BUFx12_ASAP7_75t_SL $trunk_net $trunk_end_x [expr {$centre_y + 4 * $row_height}]]
 set always_on_net [[$always_on_tap findITerm Y] getNet]
 foreach iterm $sinks {
   if {[lsearch -exact $root_gates [$iterm getInst]] < 0} {
@@ -185,7 +184,7 @@ foreach {branch net} $branch_nets {
   if {$branch eq "always-on"} {
     set source $trunk_net
   }
-  set feed [new_buffer clock_registers_$branch BUFx12_ASAP7_75t_L $source $x $y]
+  set feed [new_buffer clock_registers_$branch BUFx12_ASAP7_75t_SL $source $x $y]
   foreach iterm $registers {
     $iterm disconnect
     $iterm connect [[$feed findITerm Y] getNet]
@@ -194,7 +193,7 @@ foreach {branch net} $branch_nets {
   lappend feeds $feed
   foreach iterm $srams {
     lassign [$iterm getAvgXY] found x y
-    set buffer [new_buffer clock_sram_$sram_count BUFx12_ASAP7_75t_L $net $x $y]
+    set buffer [new_buffer clock_sram_$sram_count BUFx12_ASAP7_75t_SL $net $x $y]
     incr sram_count
     $iterm disconnect
     $iterm connect [[$buffer findITerm Y] getNet]
@@ -232,15 +231,17 @@ foreach {branch net} [concat $branch_nets [list register $register_port_net]] {
 set tree_nets [lsort -unique $tree_nets]
 puts "CTS: [llength $tree_nets] nets for the tree builder"
 
+# Clusters of up to 24 sinks within 30 um: with 12 within 20, a leaf gate of 180 flops
+# had three buffer levels below it at 30 to 47 ps each, where two serve.
 repair_clock_inverters
 clock_tree_synthesis \
   -clk_nets $tree_nets \
-  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -root_buf BUFx24_ASAP7_75t_SL \
   -distance_between_buffers 40 \
   -sink_clustering_enable \
-  -sink_clustering_size 12 \
-  -sink_clustering_max_diameter 20 \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 30 \
   -repair_clock_nets \
   -apply_ndr none
 foreach inst $held {
@@ -251,8 +252,7 @@ detailed_placement
 # Balancing
 set ::clock_tree_built 1
 read_sdc $::env(RAMIE_ROOT)/constraints/func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en test_mode}]
+free_test_ports
 set_propagated_clock [all_clocks]
 
 # STA pins of the registers by odb pin, since their names carry escaped brackets
@@ -334,18 +334,35 @@ proc groups_below {net} {
   return $found
 }
 
-# Delay buffers ahead of a pin, one per whole step of lateness, so that no group
-# is pushed past the latest one
+# Delay buffers ahead of a pin, as many steps of lateness as fit with 40% of a step
+# to spare, so that no group is pushed more than 11 ps past the latest one and none
+# is left more than 17 ps early
 set delay_cell BUFx2_ASAP7_75t_R
 set delay_step 28.0
 set delay_count 0
 proc delay_pin {iterm time} {
-  set count [expr {int($time / $::delay_step)}]
+  set count [expr {int($time / $::delay_step + 0.4)}]
   lassign [$iterm getAvgXY] found x y
   set location [list [expr {$x / double($::micron)}] [expr {$y / double($::micron)}]]
   set pin [sta_pin $iterm]
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell $::delay_cell -load_pins [list $pin] -location $location \
+      -buffer_name clock_delay_$::delay_count -net_name clock_delay_$::delay_count
+    incr ::delay_count
+  }
+  return $count
+}
+
+# Delay buffers between a leaf gate and its tree, where they toggle only while the gate
+# is open. Ahead of the gate, 210 of them ran on every cycle in the always-on branch.
+proc delay_gate {inst time} {
+  set count [expr {int($time / $::delay_step + 0.4)}]
+  set output [[$inst findITerm GCLK] getNet]
+  lassign [[$inst findITerm GCLK] getAvgXY] found x y
+  set location [list [expr {$x / double($::micron)}] [expr {$y / double($::micron)}]]
+  for {set i 0} {$i < $count} {incr i} {
+    set pins [lmap iterm [loads $output] {sta_pin $iterm}]
+    insert_buffer -buffer_cell $::delay_cell -load_pins $pins -location $location \
       -buffer_name clock_delay_$::delay_count -net_name clock_delay_$::delay_count
     incr ::delay_count
   }
@@ -371,32 +388,136 @@ foreach {branch net} $branch_nets {
   set added 0
   foreach entry $times {
     lassign $entry time iterm
-    incr added [delay_pin $iterm [expr {$latest - $time}]]
+    set inst [$iterm getInst]
+    set gate_loads [expr {[is_gate $inst] ? [llength [loads [[$inst findITerm GCLK] getNet]]] : 0}]
+    if {$gate_loads > 0 && $gate_loads <= 2} {
+      incr added [delay_gate $inst [expr {$latest - $time}]]
+    } else {
+      incr added [delay_pin $iterm [expr {$latest - $time}]]
+    }
   }
   puts [format "CTS: branch %s, %d groups, latest %.1f ps, %d delay buffers" $branch [llength $times] $latest $added]
 }
 
 # Across branches, at the root gates and the always-on tap
-update_timing
-set times {}
-set always_on_registers [[$block findInst clock_registers_always-on] findITerm Y]
-foreach {branch net} [concat $branch_nets [list always-on-registers [$always_on_registers getNet]]] {
-  set driver [[$net getFirstOutput] getInst]
-  set input [expr {[is_gate $driver] ? [$driver findITerm CLK] : [$driver findITerm A]}]
-  set latest ""
-  foreach iterm [groups_below $net] {
-    set time [latest_below $iterm]
-    if {$time ne "" && ($latest eq "" || $time > $latest)} {
-      set latest $time
+# A delay buffer ahead of a gate's clock pin takes longer than the step, since the pin
+# is larger (45 to 52 ps ahead of the ICGx8DC, against 28 for a flop), so these few pins
+# get one buffer at a time, timed again after each, and only where they are late by
+# more than 60% of that.
+set gate_delay_step 45.0
+proc branch_times {} {
+  set times {}
+  set always_on_registers [[$::block findInst clock_registers_always-on] findITerm Y]
+  foreach {branch net} [concat $::branch_nets [list always-on-registers [$always_on_registers getNet]]] {
+    set driver [[$net getFirstOutput] getInst]
+    set input [expr {[is_gate $driver] ? [$driver findITerm CLK] : [$driver findITerm A]}]
+    set latest ""
+    foreach iterm [groups_below $net] {
+      set time [latest_below $iterm]
+      if {$time ne "" && ($latest eq "" || $time > $latest)} {
+        set latest $time
+      }
+    }
+    lappend times [list $latest $input $branch]
+  }
+  return $times
+}
+
+for {set round 0} {$round < 10} {incr round} {
+  update_timing
+  set times [branch_times]
+  set latest [tcl::mathfunc::max {*}[lmap entry $times {lindex $entry 0}]]
+  set added 0
+  foreach entry $times {
+    lassign $entry time input branch
+    puts [format "CTS: round %d, branch %s latest %.1f ps" $round $branch $time]
+    if {$latest - $time > 0.6 * $gate_delay_step} {
+      incr added [delay_pin $input $delay_step]
     }
   }
-  lappend times [list $latest $input $branch]
+  if {$added == 0} {
+    break
+  }
 }
-set latest [tcl::mathfunc::max {*}[lmap entry $times {lindex $entry 0}]]
-foreach entry $times {
-  lassign $entry time input branch
-  set added [delay_pin $input [expr {$latest - $time}]]
-  puts [format "CTS: branch %s latest %.1f ps, %d delay buffers ahead" $branch $time $added]
+
+# Leaf buffers
+# Below a gate the tree's leaves still spread by up to 90 ps, so every leaf buffer that
+# drives registers only waits for the latest one, as it stood before this step. The
+# first pass counts 34 ps a step, the second fills what is left.
+# A buffer that also drives other buffers is no leaf: its delay would move their
+# registers too.
+proc drives_registers_only {inst} {
+  foreach iterm [loads [[$inst getFirstOutput] getNet]] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [is_pass_through [$iterm getInst]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc leaf_times {} {
+  set latest {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match clkbuf_* [$inst getName]] || ![drives_registers_only $inst]} {
+      continue
+    }
+    set time [arrival $pin]
+    if {$time eq ""} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $latest $name] || $time > [dict get $latest $name]} {
+      dict set latest $name $time
+    }
+  }
+  return $latest
+}
+
+# Registers on a tree buffer that also drives other buffers get a buffer of their own,
+# which then counts as a leaf.
+set split_count 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [drives_registers_only $inst]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [loads [[$inst getFirstOutput] getNet]] {
+    if {[dict exists $register_pins $iterm]} {
+      lappend pins [dict get $register_pins $iterm]
+    }
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  lassign [[$inst getFirstOutput] getAvgXY] found x y
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $pins \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name clkbuf_split_$split_count -net_name clock_split_$split_count
+  incr split_count
+}
+puts "CTS: $split_count tree buffers with registers beside other buffers"
+
+update_timing
+set leaf_target [tcl::mathfunc::max {*}[dict values [leaf_times]]]
+foreach step {34.0 28.0} {
+  update_timing
+  set times [leaf_times]
+  set latest $leaf_target
+  set added 0
+  dict for {name time} $times {
+    set count [expr {$step == 34.0 ? int(($latest - $time) / $step) : int(($latest - $time) / $step + 0.4)}]
+    if {$count > 0 && $time < $latest} {
+      incr added [delay_pin [[$block findInst $name] findITerm A] [expr {$count * $delay_step}]]
+    }
+  }
+  puts [format "CTS: %d leaf buffers, latest %.1f ps, %d delay buffers at %.0f ps a step" [dict size $times] $latest $added $step]
 }
 
 detailed_placement
@@ -405,8 +526,7 @@ check_placement -verbose
 # Timing with the tree
 # Port budgets follow the mean register arrival once the tree is built, so the constraints are read again.
 read_sdc $::env(RAMIE_ROOT)/constraints/func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en test_mode}]
+free_test_ports
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_db $output
