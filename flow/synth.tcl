@@ -36,6 +36,13 @@ opt_merge
 opt_clean
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE
 
+# Flop names
+# Flops that the front end or the passes above left without a name take the name of
+# the wire they drive, so that sign-off's rtl check pairs them with the RTL by name.
+# Two such flops lost their partner in the routed netlist of run 10.
+splitnets
+yosys rename -wire {t:$_*DFF*}
+
 # Flops and logic
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
