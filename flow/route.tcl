@@ -5,8 +5,7 @@ source $::env(RAMIE_ROOT)/flow/load.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(RAMIE_ROOT)/constraints/func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en test_mode}]
+free_test_ports
 set_propagated_clock [all_clocks]
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -46,14 +45,16 @@ report_worst_slack -min -digits 1
 # Each repair runs on the finished global route and only the legalization sits between
 # the incremental brackets. With a repair inside them, GRT-0229 stopped the run on an
 # underflowed edge usage.
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
+# Run 9 lost 4 ps of setup and 7 ps of hold between these estimates and extraction, so
+# both repairs keep a margin.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt -verbose
