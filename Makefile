@@ -8,6 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW := build/flow
 THREADS := 8
 SIGNOFF_CONFIG := signoff/ramie_ois.toml
+SIGNOFF_ARGS ?=
 
 export RAMIE_ROOT := $(CURDIR)
 export RAMIE_FLOW := $(CURDIR)/$(FLOW)
@@ -32,11 +33,12 @@ PLACE_INPUTS := flow/load.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc
 CTS_INPUTS := flow/load.tcl flow/cts.tcl constraints/func.sdc
 CTS_REPAIR_INPUTS := flow/load.tcl flow/cts_repair.tcl constraints/func.sdc
 ROUTE_INPUTS := flow/load.tcl flow/route.tcl constraints/func.sdc
+ECO_INPUTS := flow/load.tcl flow/eco.tcl constraints/func.sdc
 FINAL_INPUTS := flow/load.tcl flow/final.tcl constraints/func.sdc
 GDS_INPUTS := flow/gds.py
 
-.PHONY: synth floorplan place cts cts-repair route final gds clock-tree-check signoff signoff-run
-.PHONY: ci ci-bench ci-early ci-floorplan fourstate scan-flush power-ratios picture clean FORCE
+.PHONY: synth floorplan place cts cts-repair route eco final gds clock-tree-check signoff signoff-run
+.PHONY: ci ci-bench ci-early ci-floorplan fourstate scan-flush power-ratios ir-groups cell-shares picture clean FORCE
 
 synth: $(FLOW)/1_synth.odb
 floorplan: $(FLOW)/2_2_pdn.odb
@@ -44,6 +46,7 @@ place: $(FLOW)/3_place.odb
 cts: $(FLOW)/4_cts.odb
 cts-repair: $(FLOW)/4_2_cts_repair.odb
 route: $(FLOW)/5_route.odb
+eco: $(FLOW)/5_3_eco.odb
 final: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 
@@ -77,8 +80,11 @@ $(FLOW)/4_2_cts_repair.stamp: $(FLOW)/4_cts.stamp FORCE
 $(FLOW)/5_route.stamp: $(FLOW)/4_2_cts_repair.stamp FORCE
 	$(call stamp,$(FLOW)/4_2_cts_repair.stamp $(ROUTE_INPUTS))
 
-$(FLOW)/6_final.stamp: $(FLOW)/5_route.stamp FORCE
-	$(call stamp,$(FLOW)/5_route.stamp $(FINAL_INPUTS))
+$(FLOW)/5_3_eco.stamp: $(FLOW)/5_route.stamp FORCE
+	$(call stamp,$(FLOW)/5_route.stamp $(ECO_INPUTS))
+
+$(FLOW)/6_final.stamp: $(FLOW)/5_3_eco.stamp FORCE
+	$(call stamp,$(FLOW)/5_3_eco.stamp $(FINAL_INPUTS))
 
 $(FLOW)/6_gds.stamp: $(FLOW)/6_final.stamp FORCE
 	$(call stamp,$(FLOW)/6_final.stamp $(GDS_INPUTS))
@@ -108,8 +114,11 @@ $(FLOW)/4_2_cts_repair.odb: $(FLOW)/4_2_cts_repair.stamp $(FLOW)/4_cts.odb
 $(FLOW)/5_route.odb: $(FLOW)/5_route.stamp $(FLOW)/4_2_cts_repair.odb
 	$(OPENROAD) -log $(FLOW)/5_route.log flow/route.tcl
 
+$(FLOW)/5_3_eco.odb: $(FLOW)/5_3_eco.stamp $(FLOW)/5_route.odb
+	$(OPENROAD) -log $(FLOW)/5_3_eco.log flow/eco.tcl
+
 # The DEF, netlist and SPEF are written by the same run.
-$(FLOW)/6_final.odb: $(FLOW)/6_final.stamp $(FLOW)/5_route.odb
+$(FLOW)/6_final.odb: $(FLOW)/6_final.stamp $(FLOW)/5_3_eco.odb
 	$(OPENROAD) -log $(FLOW)/6_final.log flow/final.tcl
 
 $(FLOW)/6_final.gds: $(FLOW)/6_gds.stamp $(FLOW)/6_final.odb
@@ -120,12 +129,16 @@ $(FLOW)/6_final.gds: $(FLOW)/6_gds.stamp $(FLOW)/6_final.odb
 clock-tree-check: $(FLOW)/4_cts.odb
 	$(OPENROAD) -log $(FLOW)/clock_tree_check.log scripts/clock_tree_check.tcl
 
+# SLVT share and flops behind clock gates on the final database
+cell-shares: $(FLOW)/6_final.odb
+	$(OPENROAD) -log $(FLOW)/cell_shares.log scripts/cell_shares.tcl
+
 # Sign-off
 # Every stage is rebuilt from a clean build folder, and the project's own checks run
 # even when the command fails (make -k), so one run shows every failure.
 signoff:
 	rm -rf $(FLOW) build/signoff-full
-	$(MAKE) -k signoff-run clock-tree-check ci-floorplan fourstate scan-flush power-ratios
+	$(MAKE) -k signoff-run clock-tree-check cell-shares ci-floorplan fourstate scan-flush power-ratios ir-groups
 
 # The project's own checks
 fourstate:
@@ -137,6 +150,12 @@ scan-flush: $(FLOW)/6_final.odb
 power-ratios: $(FLOW)/6_final.odb
 	scripts/power_ratios.sh $(FLOW)/6_final.odb build/power_ratios
 
+# Static IR drop of each SRAM group, from the ir files of a sign-off run
+IR_OUT ?= build/signoff-full
+IR_ODB ?= $(FLOW)/6_final.odb
+ir-groups:
+	python3 scripts/ir_groups.py --out $(IR_OUT) --odb $(IR_ODB)
+
 # Layout picture for the README, from the database that PICTURE names
 PICTURE ?= $(FLOW)/3_place.odb
 picture:
@@ -146,14 +165,14 @@ picture:
 	python3 scripts/layout_picture.py build/picture/layout.def doc/layout.png
 
 signoff-run: $(FLOW)/6_final.odb $(FLOW)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --out build/signoff-full -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --out build/signoff-full -j $(THREADS) $(SIGNOFF_ARGS)
 
 # Continuous integration
 # Each part runs even when an earlier one fails (make -k), so one run shows every failure.
 ci: ci-bench ci-early ci-floorplan
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-ci -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(THREADS)
 
 ci-early: $(FLOW)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_place.odb --out build/signoff-early -j $(THREADS)
