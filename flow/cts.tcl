@@ -247,44 +247,6 @@ clock_tree_synthesis \
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-
-# Leaf buffers to their registers
-# The builder leaves some leaf buffers at the branch points of its H-tree, up to 50 um
-# from the registers they drive, whose clock pins then missed the 60 ps slew bar at TT.
-# Each buffer that drives only registers moves to their centroid, with its dummy loads,
-# so that the long wire is on its input.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set registers {}
-  set dummies {}
-  set leaf 1
-  foreach iterm [loads [[$inst getFirstOutput] getNet]] {
-    set load [$iterm getInst]
-    if {[string match clkload* [$load getName]]} {
-      lappend dummies $load
-    } elseif {[is_gate $load] || [[$load getMaster] isBlock] || [string match clk* [$load getName]]} {
-      set leaf 0
-    } else {
-      lappend registers $iterm
-    }
-  }
-  if {!$leaf || [llength $registers] == 0} {
-    continue
-  }
-  lassign [centroid $registers] x y
-  lassign [[$inst getFirstOutput] getAvgXY] found driver_x driver_y
-  if {hypot($x - $driver_x, $y - $driver_y) < 10 * $micron} {
-    continue
-  }
-  foreach cell [concat [list $inst] $dummies] {
-    $cell setLocation [expr {round($x)}] [expr {round($y)}]
-  }
-  incr moved
-}
-puts "CTS: $moved leaf buffers moved to their registers"
 detailed_placement
 
 # Balancing

@@ -47,6 +47,36 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Clock pins over the slew bar
+# A few leaf buffers of the tree stand far from their registers (50 um in run 10), and
+# those clock pins missed the 60 ps bar at TT, where slew is wire-bound and reads within
+# 2 ps of SS. Each such group of pins gets a buffer of its own at its centroid, and the
+# repair below takes up the 15 to 20 ps that this adds to their clock.
+set slew_limit 55.0
+set late_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $slew_limit} {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend late_pins [[$iterm getNet] getName] $pin
+  }
+}
+set slew_count 0
+set micron [$block getDbUnitsPerMicron]
+dict for {name pins} $late_pins {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set location [list [expr {$sum_x / [llength $pins] / $micron}] [expr {$sum_y / [llength $pins] / $micron}]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location $location \
+    -buffer_name clock_slew_$slew_count -net_name clock_slew_$slew_count
+  puts "ECO: [llength $pins] clock pins of $name over $slew_limit ps get clock_slew_$slew_count"
+  incr slew_count
+}
+
 # Repair
 # Margins as at global route, then legalization of what changed.
 repair_design -slew_margin 10 -cap_margin 10

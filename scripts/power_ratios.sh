@@ -91,9 +91,19 @@ for run in "${runs[@]}"; do
 done
 
 # The SAIF reader takes one root instance, so the package scopes that Verilator adds beside it are dropped.
+# It also stops on a hyphen in a name, escaped or not. Only the tree's always-on buffers and nets have one,
+# and the clock network takes its activity from the clock, so their nets and cells are dropped and counted.
 for run in "${runs[@]}"; do
-  awk '/^ \(INSTANCE /{skip = ($2 != "power_activity_tb")} !skip{print} /^ \)$/{skip = 0}' \
-    "$work/$run.saif" > "$work/$run.dut.saif"
+  awk '/^ \(INSTANCE /{skip = ($2 != "power_activity_tb")} !skip{print} /^ \)$/{skip = 0}' "$work/$run.saif" \
+    | awk -v list="$work/$run.dropped" '
+        drop { if ($0 == closing) drop = 0; next }
+        /^ *\(INSTANCE [^ ]*-/ { print $2 > list; closing = sprintf("%*s)", index($0, "(") - 1, ""); drop = 1; next }
+        /^ *\([A-Za-z0-9_]+-/ { print substr($1, 2) > list; next }
+        { print }' > "$work/$run.dut.saif"
+  touch "$work/$run.dropped"
+  echo "$run: $(wc -l < "$work/$run.dropped") hyphenated clock nets and cells left out of the activity"
+  grep -v -q -E '^(clknet|clock|clkbuf)_' "$work/$run.dropped" && fail "$run: a hyphenated name outside the clock tree"
+  grep -q -E '^ *\([A-Za-z0-9_]+-|INSTANCE [^ ]*-' "$work/$run.dut.saif" && fail "$run: a hyphenated name is left in the activity"
 done
 
 # Power, one OpenROAD per run

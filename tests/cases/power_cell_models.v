@@ -118,3 +118,35 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable;
 
 endmodule
+
+module ICGx4_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  logic enable;
+
+  always @(CLK or ENA or SE)
+    if (!CLK) enable <= ENA | SE;
+
+  assign GCLK = CLK & enable;
+
+endmodule
+
+module ICGx8DC_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  logic enable;
+
+  always @(CLK or ENA or SE)
+    if (!CLK) enable <= ENA | SE;
+
+  assign GCLK = CLK & enable;
+
+endmodule
