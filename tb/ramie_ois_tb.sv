@@ -1340,10 +1340,12 @@ module ramie_ois_tb;
     require(identity_rows_checked == 1, "the identity row was not checked");
   endtask
 
-  // Mesh load at idle, rewritten words, writes during a frame
+  // Mesh load at idle, rewritten words, writes during a frame, reads across a preparation
   task automatic test_mesh();
     int offsets[7] = '{-1500, 5, 0, 0, 0, 0, 0};
     longint first_blank;
+    int sweep;
+    int lead;
     watchdog_cycles = 200_000;
     power_on();
     load_mesh_rows(0, MESH_ROWS - 1, 0);
@@ -1385,6 +1387,28 @@ module ramie_ois_tb;
     wait_lines_idle();
     foreach (offsets[k]) reg_check(mesh_address(5 + k % 2, (k * 5) % MESH_COLUMNS));
     require(rows_checked == $size(offsets), "frame rows were not all checked");
+
+    // Mesh reads across a preparation
+    // Each read starts a fixed number of register cycles (5.5 clk cycles each) after a register-clock edge, and
+    // the line_blank comes one cycle later each row, so that over the rows a read meets every cycle from before
+    // the line_blank to after line_ready. A compute reset first empties the log, which keeps the preparations
+    // and the sweep short, and the mesh survives it.
+    compute_reset(8);
+    reg_write(ADDR_ROW_WIDTH, 64);
+    run_row(920, START_DELAY_8K, EXPECT_PREPARED);
+    sweep = int'(last_warp_ready) + 24;
+    lead = (sweep - 12) * 2 / 11 + 1;
+    for (int k = 0; k < sweep; k++) begin
+      @(posedge reg_clk);
+      @(negedge clk);
+      schedule_blank(soonest() + k, 920 + k % 40, EXPECT_TAKEN);
+      repeat (lead) @(negedge reg_clk);
+      reg_check(mesh_address(5 + k % 2, k % MESH_COLUMNS));
+      while (!ready_valid) @(negedge clk);
+      schedule_start(soonest(), EXPECT_PREPARED);
+      wait_lines_idle();
+    end
+    require(rows_checked == $size(offsets) + sweep + 1, $sformatf("%0d of %0d rows checked", rows_checked, $size(offsets) + sweep + 1));
   endtask
 
   // Angle integration, servo commands, servo writes during a computation
