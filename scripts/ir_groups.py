@@ -118,7 +118,7 @@ def main():
                        read_table(args.out / "ir" / f"{net}.current.csv", CURRENT_COLUMNS))
 
     print(f"supply {args.supply:.3f} V, limit {limit}% of the supply ({args.limits})")
-    print(f"{'net':4} {'group':15} {'pins':>5} {'pin drop':>16} {'grid drop':>16} {'via peak':>10}")
+    print(f"{'net':4} {'group':15} {'pins':>5} {'pin drop':>16} {'via peak':>10}")
     failures = []
     for net, (voltages, currents) in tables.items():
         kind = nets[net]
@@ -127,19 +127,19 @@ def main():
             return (args.supply - volts if kind == "POWER" else volts) * 1000.0
 
         for group, names in GROUPS.items():
-            pins, grid, vias = [], [], []
+            pins, vias = [], []
             for name in names:
                 box, top = macros[name]
 
                 # Pins by instance name, or by location on the macro's top layer
+                # The voltage file holds pin nodes only, so a pin's drop includes the via
+                # stack from M9 down to it.
                 for row in voltages:
                     inside = over(box, row["x location"], row["y location"])
                     height = level(layers, row["layer"], args.out)
                     instance = row.get("instance", "").replace("\\", "")
                     if instance == name or ("instance" not in row and inside and height == top):
                         pins.append(drop(row["voltage"]))
-                    elif not instance and inside and height > top:
-                        grid.append(drop(row["voltage"]))
 
                 # Via stack segments over the macro
                 for row in currents:
@@ -151,15 +151,12 @@ def main():
 
             if not pins:
                 raise Failure(f"{net}: no pins of the {group} in {net}.voltage.csv")
-            if not grid:
-                raise Failure(f"{net}: no grid nodes over the {group} in {net}.voltage.csv")
             if not vias:
                 raise Failure(f"{net}: no via segments over the {group} in {net}.current.csv")
-            pin_drop, grid_drop = max(pins), max(grid)
+            pin_drop = max(pins)
             pin_pct = 100.0 * pin_drop / 1000.0 / args.supply
-            grid_pct = 100.0 * grid_drop / 1000.0 / args.supply
             print(f"{net:4} {group:15} {len(pins):5} {pin_drop:7.2f} mV {pin_pct:5.2f}%"
-                  f" {grid_drop:7.2f} mV {grid_pct:5.2f}% {max(vias):7.3f} mA")
+                  f" {max(vias):7.3f} mA")
             if pin_pct > limit:
                 failures.append(f"{net} {group} drops {pin_pct:.2f}% at its pins, over {limit}%")
 
