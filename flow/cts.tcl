@@ -442,8 +442,8 @@ for {set round 0} {$round < 10} {incr round} {
 
 # Leaf buffers
 # Below a gate the tree's leaves still spread by up to 90 ps, so every leaf buffer that
-# drives registers only waits for the latest one, as it stood before this step. The
-# first pass counts 34 ps a step, the second fills what is left.
+# drives registers only is padded toward a common target. The first pass counts 34 ps a
+# step, the second fills what is left.
 # A buffer that also drives other buffers is no leaf: its delay would move their
 # registers too.
 proc drives_registers_only {inst} {
@@ -504,8 +504,14 @@ foreach inst [$block getInsts] {
 }
 puts "CTS: $split_count tree buffers with registers beside other buffers"
 
+# The target is the 90th percentile of the leaves, not the latest. The few later leaves
+# stay as they are: padding all to the latest (390 ps in run 12, against 369 in run 10)
+# raised the mean arrival that the port budgets count from by 80 ps, and the gate enables
+# on hall_valid, whose gates are clocked 200 ps before their registers, missed by 20 ps.
 update_timing
-set leaf_target [tcl::mathfunc::max {*}[dict values [leaf_times]]]
+set leaf_sorted [lsort -real [dict values [leaf_times]]]
+set leaf_target [lindex $leaf_sorted [expr {int(0.9 * ([llength $leaf_sorted] - 1))}]]
+puts [format "CTS: leaf target %.1f ps, latest leaf %.1f ps" $leaf_target [lindex $leaf_sorted end]]
 foreach step {34.0 28.0} {
   update_timing
   set times [leaf_times]

@@ -98,3 +98,33 @@ decided something is beside this table.
      - 75,379
      - 14,289
      - r08_first_full_pass.rst
+   * - 9
+     - make signoff from an empty folder, whole sign-off run
+     - -4.4 (func, extracted)
+     - -0.036
+     - -6.7
+     - 0
+     - 2
+     - not read
+     - not read
+     - r09_make_signoff.rst
+   * - 10
+     - routed with the ECO stage, whole sign-off run
+     - +13.1 (func, sign-off)
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 71,328
+     - 13,819
+     - r10_second_full_pass.rst
+   * - 11
+     - leaf buffers moved, stopped at global route
+     - -27.4 (global route)
+     - -0.134
+     - +11.2
+     - 0
+     - not run
+     - not read
+     - not read
+     - r11_leaf_moves.rst
