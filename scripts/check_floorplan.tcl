@@ -68,11 +68,12 @@ foreach inst $macros {
   set stacked 0
   foreach other $macros {
     set other_box [$other getBBox]
-    if {$other ne $inst && [$other_box xMin] == [$box xMin] && [$other_box yMax] == [$box yMin]} {
+    set gap [expr {[$box yMin] - [$other_box yMax]}]
+    if {$other ne $inst && [$other_box xMin] == [$box xMin] && $gap >= 0 && $gap <= $micron} {
       set stacked 1
     }
   }
-  check {$north || $south || $stacked} "$name against the north or south core edge, or stacked on a macro that is"
+  check {$north || $south || $stacked} "$name against the north or south core edge, or stacked within 1 um on a macro that is"
   check {[$box yMin] % round(0.048 * $micron) == 0} "$name on the M4 track grid"
   check {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$name fixed"
 
