@@ -128,3 +128,23 @@ decided something is beside this table.
      - not read
      - not read
      - r11_leaf_moves.rst
+   * - 12
+     - tree of run 10 on run 11's placement, ECO
+     - -33.9 (after the ECO)
+     - -0.070
+     - +1.1
+     - 0
+     - 0
+     - not read
+     - not read
+     - r13_percentile_leaves.rst
+   * - 13
+     - leaves to the 90th percentile, ECO, whole sign-off run
+     - -1.9 (func, sign-off)
+     - -0.002
+     - -0.8
+     - 0
+     - 0
+     - 71,855
+     - 13,888
+     - r13_percentile_leaves.rst

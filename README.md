@@ -8,57 +8,90 @@ sends the ISP's resampler the source coordinates (two pixels a cycle, signed
 16.6) that remove the residual shake, the roll and the lens distortion. It is
 one flat ASAP7 macro at 1.1 GHz with seven SRAMs.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is run 7's placed database, drawn by `make picture`
+The picture is run 13's final database, drawn by `make picture`
 (`scripts/layout_picture.py`).
 
 ## Targets and results
 
-The design is not signed off. Layout figures are from run 7 in `runs/`
-(placement of commit 3f1687e, ideal clocks, setup at SS 0.63 V 100 C, hold
-at FF) and from run 8, the first routed pass and whole sign-off run, which was
-made on an earlier netlist of the same RTL. Bench figures are from `make ci`
-on commit 3f1687e.
+The design is not signed off. Layout figures are from run 13 in `runs/`,
+built from commit 28b97d9 (setup at SS 0.63 V 100 C, hold at FF, extracted
+parasitics), and from the `signoff` command's whole run on it in both modes.
+Bench figures are from the same run of the command.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| compute clock at SS | 0.909 ns, 27 ps setup uncertainty | +29.9 ps placed; -0.011 ps routed and extracted | runs 7, 8 |
-| register clock at SS | 5 ns, 150 ps uncertainty | met | runs 7, 8 |
-| hold at FF | no violation | -0.9 ps routed | run 8 |
-| scan shift at 100 MHz | no violation | -4.35 ns setup on `scan_en` | run 8 |
+| compute clock at SS | 0.909 ns, 27 ps setup uncertainty | -1.9 ps on one output, registers met | run 13, sign-off |
+| hold at every corner | no violation | -0.8 ps on one input at SS, +0.3 ps at FF | run 13, sign-off |
+| register clock at SS | 5 ns, 150 ps uncertainty | met | run 13, sign-off |
+| scan mode at SS | 10 ns test clock | setup +481 ps, hold as above | run 13, sign-off |
+| port skew at port registers | 45.5 ps from the mean | 46.1 ps on 1 of 285 | run 13, sign-off |
+| clock-pin slew at TT | 60 ps | 46.0 ps | run 13, sign-off |
+| insertion delay and skew | 350 ps and 80 ps | 392.3 ps and 84.7 ps | run 13, `make clock-tree-check` |
 | line start to first pair | at most 14 cycles | 10 | bench, every run |
 | line blank to warp line ready | at most 400 cycles | 146 | bench, `test=rows` |
 | 8K row, first to last beat | 3,840 cycles | 3,840 | bench, `test=workload` |
-| outline and utilization | 1.5 to 1, 54% | 188.35 x 125.82 um core, 54.0% | run 7 |
-| pins | coordinates and line timing east, rest west | as wanted | floorplan check, run 7 |
-| scan | chains of at most 500 flops | 24 chains, at most 278 flops, all flushed | floorplan check and scan flush |
-| flops behind clock gates | at least 90% | 98.3% | run 7 |
-| SLVT share | at most 28% of cells | 19.1% | run 7 |
-| cells | about 50,000 placed (ceiling 100,000) | 67,136 placed with two lanes | run 7 |
-| insertion delay and skew | 350 ps and 80 ps | 472.2 ps and 83.3 ps | run 5 |
-| static IR drop | 2% per rail | ir check passes | run 8 |
-| DRC and LVS | clean | both pass | run 8 |
-| idle power | at most 15% of 8K60 | 22.6%, placed netlist, ideal clocks | run 6 |
-| 4K30 power | at most 35% of 8K60 | 35.0%, placed netlist, ideal clocks | run 6 |
+| outline and utilization | 1.5 to 1, 54% | 189.11 x 126.09 um core, 54.0% at placement, 58.2% final | run 13 |
+| pins | coordinates and line timing east, rest west | as wanted | floorplan check, run 13 |
+| scan | chains of at most 500 flops | 24 chains, at most 277 flops, all flushed | run 13, floorplan check and scan flush |
+| flops behind clock gates | at least 90% | 98.3% | run 13, `make cell-shares` |
+| SLVT share | at most 28% of cells | 20.4% | run 13, `make cell-shares` |
+| cells | about 50,000 placed (ceiling 100,000) | 71,855 placed with two lanes | run 13 |
+| static IR drop | 2% per rail | 1.25%, SRAM pins at most 1.25% | run 13, sign-off and `make ir-groups` |
+| DRC and LVS | clean | both pass | run 13, sign-off |
+| idle power | at most 15% of 8K60 | 21.45% | run 13, `make power-ratios` |
+| 4K30 power | at most 35% of 8K60 | 32.35% | run 13, `make power-ratios` |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model, the full RTL with two remap
-lanes and its twelve-run bench (all passing, mutants 28 of 30 and 17 of 20),
-constraints for both modes, and the flow through placement, where setup at SS
-is met with ideal clocks. The early sign-off run (constraints, exceptions,
-taps) passes on the placed database. The flow also routes and streams a GDS,
-and a whole sign-off run has been made (run 8).
+lanes and its twelve-run bench (all passing, with 99.5% line and 99.0% branch
+coverage and no exclusion), constraints for both modes, and the flow from
+synthesis through placement, the tree, routing, an ECO stage on the routed
+database, the final database and the GDS. The command's whole run on run 13 passes 26 checks in both modes, among them
+`rtl`, `equiv`, `crossings`, `gatesim`, `electrical`, `drc`, `lvs`, `ir`,
+`routing` and clock-pin slew, and has recorded its figures in
+`runs/signoff.csv`. Our scan flush, four-state, cell-share, floorplan and
+IR-per-group checks pass.
 
-Open, each listed in `signoff/pending` with its figure: the clock tree, which
-misses the insertion and skew caps and the port-skew and clock-slew bars;
-scan-mode timing of `scan_en`, which the flow leaves untimed; slew on one
-high-fanout net; two M4 spacing markers between stacked mesh banks; the
-`rtl` check's random-cycle mismatch, not yet diagnosed; the power ratios,
-measured so far only on a placed netlist; and the power grid, which leaves
-out M8 because wide M8 straps cut the rails and SRAM supply pins below them.
-The RTL is not frozen yet.
+Open, each listed in `signoff/pending` with its figure:
+
+- Timing misses by picoseconds: 1.9 ps of output setup on `gyro_ready` (an
+  INVx1 driving 75 um) and 0.8 ps of hold on `line_row[8]`, both at SS. The ECO
+  stage routes the whole design again after its repair, and that moves paths
+  by a few ps. One port register (`u_servo.hall_open`) is 0.6 ps outside the
+  port-skew window.
+- The clock tree misses its caps: 392.3 ps of insertion against 350 and
+  84.7 ps of skew against 80, on eleven stages from the pin to the latest
+  flop through two gate levels.
+- Idle power is 21.45% of full load against 15%. The always-on clock branch,
+  which spans the die to reach 104 leaf gates and 102 ungated registers, is
+  most of it; cheaper tree cells alone would reach about 18.7%.
+- The power grid has no M8 straps, because wide M8 straps cut the rails and
+  SRAM supply pins below them; supplies run on M9 with via stacks.
+
+Mutants that the bench does not catch, with the reason:
+
+- 18, `u_timebase.ts[30]` stuck at 1: time stamps are used only as
+  differences, and the mutant shows only when a row interpolates across
+  count 2^30, about a second of chip time, which no bench run can reach.
+- 97 (`start` inverted for the residual unit's `row_index`) and 98
+  (`divide_done` inverted for `fraction`): by reading the RTL, neither changes
+  a value that is used, so both are taken as equivalent. No formal proof was
+  run.
+- 104 (`restart_echo` reset to 1): only the first register access after an
+  overlapping reset of both domains takes 2 to 4 register cycles longer. The
+  specification sets no bound on that latency.
+
+## RTL freeze
+
+The RTL is frozen as of this commit: it has not changed since commit c51c315,
+and the flow and sign-off figures above are from it. Synthesis gives 64,145
+cells and 12,195 um2, of which 4,448 um2 are the seven SRAMs. The outline is
+drawn from the cells as they enter placement, scan flops and taps in
+(8,309 um2 and 117 um2), and the SRAMs, at 54% utilization and an aspect of
+1.5, which gives a core of 189.11 x 126.09 um.
 
 ## Documents
 
@@ -68,21 +101,35 @@ The RTL is not frozen yet.
   and floorplan.
 - `doc/design_review.rst`: the review findings, their fixes and the test or run
   that covers each.
-- `runs/`: the table of runs and a record of each run that decided something.
+- `runs/`: the table of runs and a record of each run that decided something,
+  with short excerpts of the sign-off reports in `runs/excerpts/`.
 
 ## Building and testing
 
 The project needs the tools of this machine kind: Yosys (with `read_slang`),
 OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`),
-Verilator, KLayout's Python module, `jq`, and the `signoff` command, which is
-the project's sign-off.
+Verilator, Icarus Verilog, KLayout's Python module, `jq`, and the `signoff`
+command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants, flow through placement, early sign-off, floorplan and scan check |
+| `make ci` | the test command: bench, coverage and mutants, flow through placement, early sign-off, floorplan and scan check |
 | `make synth`, `make floorplan`, `make place` | one stage each, rerun only when the content of its inputs changes |
-| `make cts`, `make route`, `make final`, `make gds` | later stages, each rerun on content |
-| `make signoff` | every stage from an empty build folder, the command, and our own checks (tree, floorplan, four-state, scan flush, power ratios) |
+| `make cts`, `make cts-repair`, `make route`, `make eco`, `make final`, `make gds` | later stages, each rerun on content |
+| `make signoff` | every stage from an empty build folder, the command in both modes, and our own checks |
 | `signoff run signoff/ramie_ois.toml --only lock,design,bench` | the twelve bench runs on the RTL |
 
-Databases and reports go to `build/`, which is never committed.
+Our own checks cover what the command does not measure:
+
+| Check | Script | What it holds |
+|---|---|---|
+| `make clock-tree-check` | `scripts/clock_tree_check.tcl` | insertion delay and skew at every compute sink, SRAMs included |
+| `make cell-shares` | `scripts/cell_shares.tcl` | SLVT share of the cells and flops behind a clock gate |
+| `make ci-floorplan` | `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
+| `make fourstate` | `scripts/fourstate.sh` | no control output unknown after reset, in Icarus |
+| `make scan-flush` | `scripts/scan_flush.sh` | a pattern shifted through every chain of the final netlist |
+| `make power-ratios` | `scripts/power_ratios.sh` | standard-cell power at idle and 4K30 against 8K60, from gate-level activity with extracted parasitics |
+| `make ir-groups` | `scripts/ir_groups.py` | static drop at each SRAM group's supply pins, from the ir check's files |
+
+The design is flat, so there is no timing script across levels of a
+hierarchy. Databases and reports go to `build/`, which is never committed.
