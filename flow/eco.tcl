@@ -13,6 +13,18 @@ proc report_to {name script} {
   sta::redirect_file_end
 }
 
+proc centroid {pins} {
+  set micron [$::block getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $pins] / $micron}] [expr {$sum_y / [llength $pins] / $micron}]]
+}
+
 # Extraction
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -60,27 +72,76 @@ foreach pin [all_registers -clock_pins] {
     dict lappend late_pins [[$iterm getNet] getName] $pin
   }
 }
-set slew_count 0
-set micron [$block getDbUnitsPerMicron]
-dict for {name pins} $late_pins {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+
+# Port registers toward the mean
+# Port budgets count from the mean clock arrival, and a port register may stand at most
+# 5% of the period from it. The always-on servo leaf reached 46 ps early at SS in run 13,
+# so port registers more than 36 ps early get a clock buffer of their own, one for each
+# leaf net, which moves them about 20 ps later.
+set port_inputs [get_ports {gyro_valid gyro_data* hall_valid hall_data* act_ready line_blank line_row* line_start scan_in* rst_n}]
+set port_outputs [get_ports {gyro_ready hall_ready act_valid act_data* coord_* line_ready line_identity scan_out*}]
+set port_registers {}
+foreach path [find_timing_paths -from $port_inputs -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+  lappend port_registers [[get_property $path endpoint] instance]
+}
+foreach path [find_timing_paths -to $port_outputs -path_delay max -group_path_count 5000 -endpoint_path_count 50 -unique_paths_to_endpoint] {
+  set start [get_property $path startpoint]
+  if {![$start is_top_level_port]} {
+    lappend port_registers [$start instance]
   }
-  set location [list [expr {$sum_x / [llength $pins] / $micron}] [expr {$sum_y / [llength $pins] / $micron}]]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location $location \
+}
+
+set mean [mean_clock_arrival clk slow]
+set early_limit 36.0
+set early_pins {}
+set checked {}
+foreach inst $port_registers {
+  set name [get_full_name $inst]
+  if {[dict exists $checked $name] || [string match ICG* [get_property $inst ref_name]]} continue
+  dict set checked $name 1
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin lib_pin_name] ne "CLK"} continue
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals clk slow]} continue
+    set offset [expr {[sta::time_sta_ui [dict get $arrivals clk slow]] - $mean}]
+    set net_name [[[sta::sta_to_db_pin $pin] getNet] getName]
+    if {$offset < -$early_limit && ![dict exists $late_pins $net_name]} {
+      dict lappend early_pins $net_name $pin
+      puts "ECO: port register $name at [format %.1f $offset] ps from the mean"
+    }
+  }
+}
+puts "ECO: [dict size $checked] port registers, mean arrival [format %.1f $mean] ps at SS"
+
+# Both kinds of buffer go in once every pin is measured, since the timer's pin properties
+# were not safe to read after insert_buffer (a crash in run 16).
+set early_count 0
+dict for {name pins} $early_pins {
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -location [centroid $pins] \
+    -buffer_name clock_port_$early_count -net_name clock_port_$early_count
+  incr early_count
+}
+
+set slew_count 0
+dict for {name pins} $late_pins {
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location [centroid $pins] \
     -buffer_name clock_slew_$slew_count -net_name clock_slew_$slew_count
   puts "ECO: [llength $pins] clock pins of $name over $slew_limit ps get clock_slew_$slew_count"
   incr slew_count
 }
 
+# Constraints again
+# The reference registers are chosen anew for the changed clocks. With both corners
+# loaded, the register nearest the mean at both is up to 9 ps off the slow corner's own
+# mean, which sign-off uses for setup, so setup repair keeps a margin of 12 ps.
+read_sdc $::env(RAMIE_ROOT)/constraints/func.sdc
+free_test_ports
+set_propagated_clock [all_clocks]
+read_parasitics
+
 # Repair
-# Margins as at global route, then legalization of what changed.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -verbose
+repair_timing -setup -setup_margin 12 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 detailed_placement
 check_placement -verbose
@@ -95,19 +156,38 @@ foreach inst [$block getInsts] {
 puts "ECO: $changed cells new, moved or resized"
 
 # Reroute
-# The routed database keeps no guides, so an incremental route left most nets without
-# them and the detailed router stopped on thousands of unvisited pins. Every signal
-# wire is removed and the whole design routed again from a new global route, with the
-# route stage's layer adjustments.
+# A detailed route on a database that keeps its wires routes every net again over them.
+# So the nets of new, moved and resized cells lose their wires and get a global route of
+# their own, every other net keeps the guides of the route stage, and the detailed route
+# then starts from no wires and those guides, which keeps most nets where they were.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [dict size $touched] nets touched"
+
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
+
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M7 0.2
-global_route -congestion_iterations 30 -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
 
 detailed_route \
   -output_drc $reports/5_3_eco_drc.rpt \
@@ -119,6 +199,11 @@ write_db $flow/5_3_eco.odb
 # Timing after the ECO
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow/5_3_eco.spef
+read_spef -corner slow $flow/5_3_eco.spef
+read_spef -corner fast $flow/5_3_eco.spef
+read_sdc $::env(RAMIE_ROOT)/constraints/func.sdc
+free_test_ports
+set_propagated_clock [all_clocks]
 read_spef -corner slow $flow/5_3_eco.spef
 read_spef -corner fast $flow/5_3_eco.spef
 puts "ECO: rerouted, extracted"
