@@ -37,7 +37,7 @@ ECO_INPUTS := flow/load.tcl flow/eco.tcl constraints/func.sdc
 FINAL_INPUTS := flow/load.tcl flow/final.tcl constraints/func.sdc
 GDS_INPUTS := flow/gds.py
 
-.PHONY: synth floorplan place cts cts-repair route eco final gds clock-tree-check signoff signoff-run
+.PHONY: synth floorplan place cts cts-repair route eco final gds views clock-tree-check signoff signoff-run
 .PHONY: ci ci-bench ci-early ci-floorplan fourstate scan-flush power-ratios ir-groups cell-shares picture clean FORCE
 
 synth: $(FLOW)/1_synth.odb
@@ -125,6 +125,20 @@ $(FLOW)/6_final.gds: $(FLOW)/6_gds.stamp $(FLOW)/6_final.odb
 	klayout -zz -r flow/gds.py > $(FLOW)/6_gds.log 2>&1 || { tail -20 $(FLOW)/6_gds.log; exit 1; }
 	tail -3 $(FLOW)/6_gds.log
 
+# Hand-off views
+# Liberty is written in one session a corner. The netlist, SPEF and GDS are the final stage's.
+views: $(FLOW)/views/ramie_ois_SS.lib $(FLOW)/views/ramie_ois_FF.lib $(FLOW)/6_final.gds
+	cp $(FLOW)/6_final.gds $(FLOW)/views/ramie_ois.gds
+	cp $(FLOW)/6_final.v $(FLOW)/views/ramie_ois.v
+	cp $(FLOW)/6_final.spef $(FLOW)/views/ramie_ois.spef
+	ls -l $(FLOW)/views
+
+$(FLOW)/views/ramie_ois_SS.lib: $(FLOW)/6_final.odb flow/views.tcl
+	RAMIE_CORNER=slow $(OPENROAD) -log $(FLOW)/views_slow.log flow/views.tcl
+
+$(FLOW)/views/ramie_ois_FF.lib: $(FLOW)/6_final.odb flow/views.tcl
+	RAMIE_CORNER=fast $(OPENROAD) -log $(FLOW)/views_fast.log flow/views.tcl
+
 # Insertion delay and skew at every compute sink, SRAM clock pins included
 clock-tree-check: $(FLOW)/4_cts.odb
 	$(OPENROAD) -log $(FLOW)/clock_tree_check.log scripts/clock_tree_check.tcl
@@ -138,7 +152,7 @@ cell-shares: $(FLOW)/6_final.odb
 # even when the command fails (make -k), so one run shows every failure.
 signoff:
 	rm -rf $(FLOW) build/signoff-full
-	$(MAKE) -k signoff-run clock-tree-check cell-shares ci-floorplan fourstate scan-flush power-ratios ir-groups
+	$(MAKE) -k signoff-run clock-tree-check cell-shares ci-floorplan fourstate scan-flush power-ratios ir-groups views
 
 # The project's own checks
 fourstate:

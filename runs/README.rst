@@ -148,3 +148,33 @@ decided something is beside this table.
      - 71,855
      - 13,888
      - r13_percentile_leaves.rst
+   * - 14
+     - make signoff from a clean clone, whole sign-off run
+     - +5.6 (func, sign-off)
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 71,950
+     - 13,895
+     - r14_clean_signoff.rst
+   * - 15
+     - ECO on run 13's routed database, guides kept
+     - +10.2 (flow, after the ECO)
+     - 0
+     - +7.8
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+     - r15_eco_guides.rst
+   * - 16
+     - ECO on run 14's routed database, early port registers, slack and clocks checks
+     - +4.5 (func, sign-off)
+     - 0
+     - +10.4
+     - 0
+     - 0 (router)
+     - not read
+     - 13,896
+     - r15_eco_guides.rst

@@ -76,3 +76,39 @@ The ECO stage now reads the constraints again after its clock edits and after
 the final extraction, repairs setup with a 12 ps margin, and reroutes from
 the route stage's guides (run 15). It also delays the port registers that
 stand more than 36 ps ahead of the mean (run 16).
+
+Idle power
+----------
+
+Idle power was broken down per instance on run 13's final database, whose
+tree is the same as run 14's, with the idle activity of ``make power-ratios``
+at TT. The sum reproduces the script's 1.657 mW of cells. The clock network
+takes 1.224 mW of it:
+
+==================================================  =====  ==========
+Part of the clock network at idle                   Cells  Power (uW)
+==================================================  =====  ==========
+always-on tree to the leaf gates (BUFx24 SLVT)         13       423.3
+always-on tree to the 102 ungated flops (BUFx24)       14       308.7
+delay buffers on the ungated branch                    30        70.1
+dummy loads of the tree builder                         8        34.1
+always-on leaf gates (ICGx4 SLVT)                      99        56.2
+root gates, closed (ICGx8DC SLVT)                       3         2.9
+trunk, taps and log SRAM clock buffers                  7       121.8
+trees below leaf and root gates (leakage)           2,180       130.0
+``reg_clk`` tree                                       31        77.5
+==================================================  =====  ==========
+
+The 102 ungated flops add 144 uW of clock-pin power (time base 32, line
+sequencer inputs 30, servo 24). Twelve of the delay buffers feed only the
+dummy loads, which costs 62 uW and clocks nothing.
+
+Everything on the always-on branch also runs at 8K60, so a saving there
+lowers full load too, and 587 uW must leave the always-on branch to reach 15%.
+With the same activity, estimated by swapping masters in the timer or by
+arithmetic on the per-instance figures and not timed: BUFx12 LVT in place
+of the always-on BUFx24 SLVT buffers gives 18.4%, one extra gate in front of
+the 56 register-file leaf gates 19.6 to 20.5%, both 16.8 to 17.4%, and
+removing the dummy loads and their delays about 62 uW more. The remainder has
+to come from a smaller register tree or from gating the line sequencer's
+input registers at idle.

@@ -64,4 +64,20 @@ Setup repair stopped at +7.7 ps rather than the 12 ps margin, on
 ``hall_valid`` into the servo's leaf clock gates, whose clocks are early
 (RSZ-0075, no buffering of those nets helped). After the reroute the flow
 read +4.5 ps of setup and +7.3 ps of hold; the final database read the
-same.
+same. The command's ``slack`` and ``clocks`` checks then ran alone on run
+16's final database:
+
+.. code-block:: text
+
+   setup/func/SS         pass 0.004516 ns, hall_valid to _119834_/ENA
+   output_setup/func/SS  pass 0.052768 ns, u_regport.reset_local$_DFF_P_/QN to gyro_ready
+   hold/func/SS          pass 0.01037 ns, line_row[8] to u_lineseq.row_in[8]$_DFF_P_/D
+   port_skew/func/SS/clk pass 0.030436 ns (at most 0.04545), u_reset_sync.synchronized$_DFF_PN1_/CLK
+                         at 0.3704, mean 0.34; 0 of 285 port registers over
+   slew/func/TT          pass 43.343 ps (at most 60)
+
+Both checks failed only on the pending rows for slack and port skew, which had
+nothing left under them, so those rows were removed. The output path to
+``gyro_ready`` gained 17.6 ps over run 14 from the 12 ps setup margin. The
+closest path is now ``hall_valid`` into the servo's leaf clock gates, at
++4.5 ps.
