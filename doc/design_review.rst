@@ -35,7 +35,7 @@ test or run that covers it. Bench runs are named by their plusargs.
      - synthesis's clock gates hold scan shift clocks off
      - serious
      - every gate's test enable is ``scan_en``; the scan step rewires inferred gates
-     - ``scripts/scan_flush.sh`` on run 10's routed netlist (24 chains, 6,462 flops, every chain flushed)
+     - ``scripts/scan_flush.sh`` on the routed netlists of runs 10 and 17 (24 chains, 6,462 flops, every chain flushed)
    * - R5
      - a log without a valid count uses stale entries after reset, and rows fall outside the log
      - serious
@@ -65,12 +65,12 @@ test or run that covers it. Bench runs are named by their plusargs.
      - four mesh banks in one block are an IR hot spot (about 22 mV)
      - serious
      - mesh banks in two pairs either side of the grid logic, M9 straps over each group with via stacks to the M4 pins
-     - ir check, run 10 (1.39% worst drop against 2%); ``scripts/ir_groups.py`` gives the drop per group from the check's files
+     - ir check, run 10 (1.39% worst drop against 2%) and run 17 (1.25%); ``scripts/ir_groups.py`` gives the drop per group from the check's files (at most 1.25% at the SRAM pins in run 17)
    * - R11
      - a stock tree exceeds 350 ps
      - serious
      - per-segment budget, SLVT clock cells, clock wire model on M5, one leaf gate level, leaf balancing
-     - ``scripts/clock_tree_check.tcl``: run 3 642 ps and 152 ps, run 10 390.7 ps and 70.5 ps; the insertion cap is still missed
+     - ``scripts/clock_tree_check.tcl``: run 3 642 ps and 152 ps, run 10 390.7 ps and 70.5 ps, run 17 392.3 ps and 84.7 ps; both caps are still missed
    * - R12
      - a lane count chosen on the synthesized count places about 10% high
      - minor

@@ -178,3 +178,13 @@ decided something is beside this table.
      - not read
      - 13,896
      - r15_eco_guides.rst
+   * - 17
+     - make signoff from a clean clone with the new ECO, SIGNOFF PASS
+     - +7.6 (func, sign-off)
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 71,953
+     - 13,895
+     - r17_signoff_pass.rst

@@ -10,38 +10,40 @@ one flat ASAP7 macro at 1.1 GHz with seven SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-The picture is run 13's final database, drawn by `make picture`
+The picture is run 17's final database, drawn by `make picture`
 (`scripts/layout_picture.py`).
 
 ## Targets and results
 
-The design is not signed off. Layout figures are from run 13 in `runs/`,
-built from commit 28b97d9 (setup at SS 0.63 V 100 C, hold at FF, extracted
-parasitics), and from the `signoff` command's whole run on it in both modes.
+The design is not signed off. The `signoff` command passes (SIGNOFF PASS, in
+both modes), but two of our own checks fail: the clock tree's insertion delay
+and skew, and idle power. Layout figures are from run 17 in `runs/`, which is
+`make signoff` in a clean clone of commit 968ebb5 (setup at SS 0.63 V 100 C,
+hold at SS and FF, extracted parasitics), with the command's whole run on it.
 Bench figures are from the same run of the command.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| compute clock at SS | 0.909 ns, 27 ps setup uncertainty | -1.9 ps on one output, registers met | run 13, sign-off |
-| hold at every corner | no violation | -0.8 ps on one input at SS, +0.3 ps at FF | run 13, sign-off |
-| register clock at SS | 5 ns, 150 ps uncertainty | met | run 13, sign-off |
-| scan mode at SS | 10 ns test clock | setup +481 ps, hold as above | run 13, sign-off |
-| port skew at port registers | 45.5 ps from the mean | 46.1 ps on 1 of 285 | run 13, sign-off |
-| clock-pin slew at TT | 60 ps | 46.0 ps | run 13, sign-off |
-| insertion delay and skew | 350 ps and 80 ps | 392.3 ps and 84.7 ps | run 13, `make clock-tree-check` |
+| compute clock at SS | 0.909 ns, 27 ps setup uncertainty | met, +7.6 ps (`hall_valid` into a servo clock gate) | run 17, sign-off |
+| hold at every corner | no violation | met, +5.5 ps at FF and +13.4 ps at SS | run 17, sign-off |
+| register clock at SS | 5 ns, 150 ps uncertainty | met | run 17, sign-off |
+| scan mode at SS | 10 ns test clock | setup +470 ps, hold as above | run 17, sign-off |
+| port skew at port registers | 45.5 ps from the mean | 30.3 ps | run 17, sign-off |
+| clock-pin slew at TT | 60 ps | 43.0 ps | run 17, sign-off |
+| insertion delay and skew | 350 ps and 80 ps | 392.3 ps and 84.7 ps (open) | run 17, `make clock-tree-check` |
 | line start to first pair | at most 14 cycles | 10 | bench, every run |
 | line blank to warp line ready | at most 400 cycles | 146 | bench, `test=rows` |
 | 8K row, first to last beat | 3,840 cycles | 3,840 | bench, `test=workload` |
-| outline and utilization | 1.5 to 1, 54% | 189.11 x 126.09 um core, 54.0% at placement, 58.2% final | run 13 |
-| pins | coordinates and line timing east, rest west | as wanted | floorplan check, run 13 |
-| scan | chains of at most 500 flops | 24 chains, at most 277 flops, all flushed | run 13, floorplan check and scan flush |
-| flops behind clock gates | at least 90% | 98.3% | run 13, `make cell-shares` |
-| SLVT share | at most 28% of cells | 20.4% | run 13, `make cell-shares` |
-| cells | about 50,000 placed (ceiling 100,000) | 71,855 placed with two lanes | run 13 |
-| static IR drop | 2% per rail | 1.25%, SRAM pins at most 1.25% | run 13, sign-off and `make ir-groups` |
-| DRC and LVS | clean | both pass | run 13, sign-off |
-| idle power | at most 15% of 8K60 | 21.45% | run 13, `make power-ratios` |
-| 4K30 power | at most 35% of 8K60 | 32.35% | run 13, `make power-ratios` |
+| outline and utilization | 1.5 to 1, 54% | 189.11 x 126.09 um core, 54.0% at placement, 58.3% final | run 17 |
+| pins | coordinates and line timing east, rest west | as wanted | floorplan check, run 17 |
+| scan | chains of at most 500 flops | 24 chains, at most 277 flops, all flushed | run 17, floorplan check and scan flush |
+| flops behind clock gates | at least 90% | 98.3% | run 17, `make cell-shares` |
+| SLVT share | at most 28% of cells | 20.4% | run 17, `make cell-shares` |
+| cells | about 50,000 placed (ceiling 100,000) | 71,953 placed with two lanes | run 17 |
+| static IR drop | 2% per rail | 1.25%, SRAM pins at most 1.25% | run 17, sign-off and `make ir-groups` |
+| DRC and LVS | clean | both pass | run 17, sign-off |
+| idle power | at most 15% of 8K60 | 21.46% (open) | run 17, `make power-ratios` |
+| 4K30 power | at most 35% of 8K60 | 32.36% | run 17, `make power-ratios` |
 
 ## What is closed and what is open
 
@@ -49,25 +51,24 @@ Closed: the specification, the reference model, the full RTL with two remap
 lanes and its twelve-run bench (all passing, with 99.5% line and 99.0% branch
 coverage and no exclusion), constraints for both modes, and the flow from
 synthesis through placement, the tree, routing, an ECO stage on the routed
-database, the final database and the GDS. The command's whole run on run 13 passes 26 checks in both modes, among them
-`rtl`, `equiv`, `crossings`, `gatesim`, `electrical`, `drc`, `lvs`, `ir`,
-`routing` and clock-pin slew, and has recorded its figures in
+database, the final database, the GDS and the hand-off views. The command's
+whole run on run 17 passes all 28 of its checks that apply, among them
+`slack`, `clocks`, `rtl`, `equiv`, `crossings`, `gatesim`, `electrical`,
+`drc`, `lvs`, `ir` and `routing`, and has recorded its figures in
 `runs/signoff.csv`. Our scan flush, four-state, cell-share, floorplan and
 IR-per-group checks pass.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Timing misses by picoseconds: 1.9 ps of output setup on `gyro_ready` (an
-  INVx1 driving 75 um) and 0.8 ps of hold on `line_row[8]`, both at SS. The ECO
-  stage routes the whole design again after its repair, and that moves paths
-  by a few ps. One port register (`u_servo.hall_open`) is 0.6 ps outside the
-  port-skew window.
 - The clock tree misses its caps: 392.3 ps of insertion against 350 and
-  84.7 ps of skew against 80, on eleven stages from the pin to the latest
-  flop through two gate levels.
-- Idle power is 21.45% of full load against 15%. The always-on clock branch,
-  which spans the die to reach 104 leaf gates and 102 ungated registers, is
-  most of it; cheaper tree cells alone would reach about 18.7%.
+  84.7 ps of skew against 80. Both ends are on the always-on branch (the
+  reset synchronizer at 392.3 ps, `u_logger.read_busy` at 307.5 ps).
+- Idle power is 21.46% of full load against 15%. The always-on clock
+  branch runs two trees of BUFx24 SLVT buffers across the die, which take
+  0.73 mW of the 1.66 mW at idle (run 14's record). Cheaper buffers, one
+  more gate in front of the register file's leaf gates and no dummy loads
+  together reach about 16% by estimate, so the register tree or the line
+  sequencer's input registers must give up the rest.
 - The power grid has no M8 straps, because wide M8 straps cut the rails and
   SRAM supply pins below them; supplies run on M9 with via stacks.
 
@@ -101,6 +102,8 @@ drawn from the cells as they enter placement, scan flops and taps in
   and floorplan.
 - `doc/design_review.rst`: the review findings, their fixes and the test or run
   that covers each.
+- `doc/integration.rst`: the hand-off views and what the parent needs to place,
+  time, power and test the block.
 - `runs/`: the table of runs and a record of each run that decided something,
   with short excerpts of the sign-off reports in `runs/excerpts/`.
 
@@ -116,7 +119,8 @@ command, which is the project's sign-off.
 | `make ci` | the test command: bench, coverage and mutants, flow through placement, early sign-off, floorplan and scan check |
 | `make synth`, `make floorplan`, `make place` | one stage each, rerun only when the content of its inputs changes |
 | `make cts`, `make cts-repair`, `make route`, `make eco`, `make final`, `make gds` | later stages, each rerun on content |
-| `make signoff` | every stage from an empty build folder, the command in both modes, and our own checks |
+| `make views` | hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and constraints |
+| `make signoff` | every stage from an empty build folder, the command in both modes, our own checks and the views |
 | `signoff run signoff/ramie_ois.toml --only lock,design,bench` | the twelve bench runs on the RTL |
 
 Our own checks cover what the command does not measure:
