@@ -20,7 +20,9 @@ both modes), but two of our own checks fail: the clock tree's insertion delay
 and skew, and idle power. Layout figures are from run 17 in `runs/`, which is
 `make signoff` in a clean clone of commit 968ebb5 (setup at SS 0.63 V 100 C,
 hold at SS and FF, extracted parasitics), with the command's whole run on it.
-Bench figures are from the same run of the command.
+Bench figures are from the same run of the command. The commits after 968ebb5
+change no stage of the flow; they add the hand-off views (`make views`, built
+on run 17's database) and the records.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
