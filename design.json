@@ -3,6 +3,7 @@
   "files": [
     "rtl/ramie_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/control_wake.sv",
     "rtl/grid.sv",
     "rtl/grid_lerp.sv",
     "rtl/lineseq.sv",

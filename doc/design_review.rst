@@ -6,7 +6,10 @@ in three passes (ordinary operation, limits and mode changes, budgets), and
 a second time later by reading the plan and the requirements. The clock tree
 as rebuilt after run 17 (its own always-on trunk, LVT leaf buffers, padding
 only toward a window below the latest sink) was reviewed a third time against
-the requirements and the plan alone, and those findings are the C rows. Each finding
+the requirements and the plan alone, and those findings are the C rows. The
+control branch, which stops the clock of the servo, logger, register file
+and register port between samples, was reviewed the same way before its RTL
+was written, and those findings are the G rows. Each finding
 has its failing case, the fix now in the plan and the specification, and the
 test or run that covers it. Bench runs are named by their plusargs.
 
@@ -144,3 +147,33 @@ test or run that covers it. Bench runs are named by their plusargs.
      - minor
      - hold is repaired at both corners after the tree and in the ECO, and signed off at FF
      - sign-off hold at FF on run 21
+   * - G1
+     - a compute reset while the control branch is stopped opens it two cycles later, and ``gyro_ready`` and ``hall_ready``, if taken from the servo's ready flops and the control enable alone, rise from the flops' pre-reset state before the servo's own copy of the reset has been clocked, so a sample is taken in reset and lost
+     - serious
+     - both readies stay ANDed with the synchronized compute reset, which is always-on, as well as with the servo's local copy and the control enable, so they are low from the first cycle of the reset; the plan now states it
+     - ``test=wake`` (a compute reset while the branch is stopped, with both valids high through it)
+   * - G2
+     - every saving at idle also comes off the 8K60 figure, so 15% needs about 0.91 mW saved in both runs, and the plan gave no projection; the always-on tree alone (0.61 mW) cannot reach it
+     - serious
+     - the plan now projects each change from run 21's breakdown (0.87 to 0.94 mW in all) and adds the ``reg_clk`` tree in small LVT buffers and LVT leaf gates; the ratio is decided by the measurement
+     - ``make power-ratios`` on run 22
+   * - G3
+     - the time base's upper 28 bits, enabled by the prescaler's carry alone, are never cleared by a reset, since the reset holds the prescaler at 0
+     - serious
+     - the upper bits' enable is the carry or the local reset, with the reset taking priority
+     - ``test=reset_compute`` and the four-state run
+   * - G4
+     - ANDing the control enable into ``act_valid`` adds a gate and a wire from the enable flop to a 500 ps output, and does nothing, since a waiting command keeps the branch on
+     - minor
+     - ``act_valid`` has no such term; the two readies keep theirs, timed against the port budgets
+     - sign-off port budgets on run 22
+   * - G5
+     - the stream readies were specified by the control branch's internal state, which no port shows, so a bench cannot check them
+     - minor
+     - the interface now states the readies at the ports: never high in reset or in the cycle after a handshake, and high in cycle *t* + 1 whenever ``valid`` is high in cycle *t* and the unit can take a sample
+     - the stream monitor of every bench run, and ``test=wake``
+   * - G6
+     - the plan claimed about 30 ps of tree margin, which holds only for the nominal figure (15 ps with the derate), and the LVT swap adds about 17 ps on the latest paths
+     - minor
+     - the plan states both figures; leaf gates within 20 ps of the latest sink keep SLVT with their trees, so the swap does not move the latest sink
+     - ``make clock-tree-check`` on run 22

@@ -90,8 +90,13 @@ in reset.
 Gyro samples and the angles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``gyro_ready`` is high whenever the compute domain is out of reset, except in
-the cycle after a handshake. A gyro sample taken in cycle *t* gets the time
+``gyro_ready`` is never high in the cycle after a gyro handshake or while
+the compute domain is in reset. Otherwise it may be low while ``gyro_valid``
+is low, because the servo's clock stops between samples, but a
+``gyro_valid`` that is high in cycle *t* makes ``gyro_ready`` high in cycle
+*t* + 1 unless a handshake took place in cycle *t* or the domain is in
+reset in cycle *t* + 1. A sample offered to a stopped servo is therefore
+taken one cycle after it is offered. A gyro sample taken in cycle *t* gets the time
 stamp ``ts(t)`` (see `Time base`_). For each axis *k* the angle ``A[k]``
 (reset 0) is updated:
 
@@ -110,10 +115,13 @@ and to the servo. Every gyro sample also writes one log entry (see
 Hall samples and the servo
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``hall_ready`` is high while the servo is idle. A Hall sample taken in
+``hall_ready`` follows the same rule, and is also low while the servo
+processes a sample (see below): a ``hall_valid`` that is high in cycle *t*
+makes ``hall_ready`` high in cycle *t* + 1 whenever the servo is idle in
+cycle *t* + 1. A Hall sample taken in
 cycle *h* becomes the lens position ``LENS`` (reset 0) from cycle *h* + 1,
 whether the servo is enabled or not. If ``CTRL.servo_enable`` is 0 the
-sample is only recorded and ``hall_ready`` returns high in cycle *h* + 2.
+sample is only recorded, and the servo is idle again from cycle *h* + 2.
 Otherwise the servo runs both axes *a* (0 is x, 1 is y) and offers the
 command:
 
@@ -488,7 +496,8 @@ Both resets overlapping
   one edge of the echo register. The compute side answers within three
   ``clk`` cycles, which is less than one register cycle. The access itself
   takes six ``clk`` cycles (two for the synchronized echo, then take, decode,
-  perform and acknowledge) and can therefore end past one more register edge
+  perform and acknowledge), seven when the control branch has stopped in
+  the meantime, and can therefore end past one more register edge
   before its acknowledge passes the two-stage synchronizer and sets
   ``reg_ack``. The larger bound for ``rst_n`` comes from the worst phase of
   the handshake. While the compute side is still in reset with the register

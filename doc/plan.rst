@@ -60,14 +60,14 @@ Units
 Unit            Clock branch        Job
 ==============  ==================  ===========================================
 ``regport``     ``reg_clk``, then   four-phase port and its crossing into the
-                always-on           compute domain
-``regfile``     always-on           register map, servo group write ordering,
+                control             compute domain (synchronizers always-on)
+``regfile``     control             register map, servo group write ordering,
                                     mesh window toward the grid unit
 ``timebase``    always-on           32-bit time stamp
-``servo``       always-on           stream port registers, angle integration,
+``servo``       control             stream port registers, angle integration,
                                     biquads on one shared multiply-accumulate,
                                     actuator stream
-``logger``      always-on           position log in two 256x128 SRAMs, valid
+``logger``      control             position log in two 256x128 SRAMs, valid
                                     count, two-entry reads
 ``residual``    residual            log search, interpolation, gains, sine and
                                     cosine, per-row terms, mesh row and column
@@ -142,7 +142,7 @@ Memories
 =====================  ======================  ========  ==================  ==========================
 Role                   Macro                   Words     Clock               Note
 =====================  ======================  ========  ==================  ==========================
-position log 0 and 1   ``fakeram_256x128``     256x128   always-on           even and odd entries, so
+position log 0 and 1   ``fakeram_256x128``     256x128   control             even and odd entries, so
                                                                              two neighbours read in one
                                                                              cycle
 mesh banks 0 to 3      ``fakeram7_256x32``     256x32    grid branch         bank {row parity, column
@@ -162,28 +162,89 @@ on them is an estimate.
 Clocks, gating and resets
 -------------------------
 
-The compute clock has one root and four branches. Always-on feeds the
-register file, servo, logger, time base, log SRAMs, the west port registers
-and the line inputs. The residual, grid and remap branches each start at a
-root clock gate placed near the clock root.
+The compute clock has one root and five branches. Always-on runs on every
+cycle and feeds only what must see every edge: the time base, the
+register port's synchronizers, the reset synchronizer, the line inputs and
+line state at the east edge, and the enable flops of the four root gates.
+The control branch feeds the servo, the logger with the log SRAMs, the
+register file and the compute side of the register port. The residual,
+grid and remap branches feed their units. Each of the last four starts at a
+root clock gate: the control gate sits at the centroid of its loads in the
+west third, the other three near the die centre.
 
-===========  =====================================================  ==========
+===========  =====================================================  ===============
 Branch       On while                                               Enable
-===========  =====================================================  ==========
+===========  =====================================================  ===============
+control      a stream offers a sample (``gyro_valid``,              ``control_wake``
+             ``hall_valid``), the synchronized register request is
+             high, the residual unit requests a log read, a line
+             event is being raised, or a control unit has work in
+             flight (a handshake not yet completed, the servo
+             sequence, a command waiting on the actuator stream, a
+             log write or read, a register access, a restart of the
+             register port, a change of ``LEAK_SHIFT``)
 residual     a preparation has been requested and its outputs are   ``lineseq``
              not yet registered
 grid         the residual outputs are ready and the warp line is    ``lineseq``
              not yet written, or a mesh access is pending
 remap        from ``line_start`` taken to the cycle after           ``lineseq``
              ``coord_last``
-===========  =====================================================  ==========
+===========  =====================================================  ===============
 
-The enable flops are always-on, reset to 1 and stay 1 for four cycles after
-the compute reset is released, so every gated flop sees the reset. Handshakes
-between branches use toggles (request against done), because a one-cycle
-pulse is lost when its receiver's clock is off. Below the root gates,
-synthesis gates every enable register, and every gate's test enable is
-``scan_en``.
+Every enable flop is always-on, resets to 1 and stays 1 for four cycles
+after the compute reset is released, so every gated flop sees the reset.
+Handshakes between branches use levels or toggles (request against done),
+because a one-cycle pulse is lost when its receiver's clock is off. The
+line events that the register file counts are one-cycle pulses from the
+always-on line state, so the control enable also takes the next state of
+those event flops, which opens the gate for exactly the cycle in which an
+event is high.
+
+A root gate passes the edge that ends cycle *t* when its enable flop is 1
+in cycle *t*. The control enable is therefore also ANDed into ``gyro_ready``
+and ``hall_ready``, so that a sample is taken only on an edge that the servo
+sees, and both readies stay ANDed with the synchronized compute reset
+itself, which is always-on, so they are low from the first cycle of a reset
+even where the servo's own copy of the reset has not yet been clocked.
+``act_valid`` needs no such term, because a waiting command keeps the
+control branch on. While the control branch is stopped, a sample offered in
+cycle *t* opens it in cycle *t* + 1 and is taken at the end of that cycle at
+the earliest, and a register request waits one more compute cycle before it
+is taken. Nothing else that the ports show changes.
+
+Below the root gates, synthesis gates every enable register, and every
+gate's test enable is ``scan_en``. The time base counts in a four-bit
+prescaler on the always-on branch, and its upper 28 bits load only on the
+prescaler's carry or the local reset, behind their own leaf gate, so 28 of
+its 32 flops are clocked once every 16 cycles. The count is the same as a
+plain 32-bit counter's.
+
+Power at idle
+~~~~~~~~~~~~~
+
+Every saving at idle also comes off the 8K60 figure, since the same clock
+runs there. From run 21's 1.77 mW at idle and 6.63 mW at 8K60 (SS), idle
+reaches 15% only with a saving X of at least (1.77 - 0.15 x 6.63) / 0.85,
+about 0.91 mW, in both runs. The estimate by part of run 21's breakdown:
+
+=============================================  ============
+Change                                         Saved (mW)
+=============================================  ============
+control gate: always-on tree to the leaf gates  0.50
+and SRAM buffers, and its delay buffers
+clock pins of the control branch's 99 leaf      0.06
+gates
+flops moved from always-on to control, time     0.06
+base upper bits
+LVT roots below the leaf gates                  0.16
+LVT leaf gates                                  0.04
+``reg_clk`` tree in small LVT buffers           0.05
+=============================================  ============
+
+That is about 0.87 to 0.94 mW, so the ratio lands near 15% and is decided by
+the measurement. What still runs at idle is the trunks and root-gate clock
+pins, the always-on register tree across the die to the line registers,
+the ``reg_clk`` tree and about 0.6 mW of leakage.
 
 Both resets are asserted asynchronously at the pin and released through a
 two-flop synchronizer in their own domain. Registers use the synchronized
@@ -222,22 +283,27 @@ clock wire model on M5 and at most one leaf gate level below a root gate.
 
 As built, two trunks leave the clock pin. The main trunk has two BUFx16f
 SLVT buffers, one at the west edge and one 4 um short of the die centre, and
-ends at the three root gates (ICGx8DC) stacked at the centre. The always-on
-branch has a trunk of its own, one BUFx8 at the pin, because its loads lie in
-the west half. It feeds the always-on tap at the centroid of the always-on
-leaf gates and SRAM clock buffers, and a separate feed for the ungated
-always-on registers. Run 17 still fed the always-on tap from the end of the
-main trunk, so its clock crossed the die twice and that branch held the
-latest sink.
+ends at the residual, grid and remap root gates (ICGx8DC) stacked at the
+centre. The west trunk, one BUFx8 at the pin, feeds the control root gate at
+the centroid of the control branch's leaf gates, SRAM clock buffers and
+registers, and a separate feed for the always-on registers. The always-on
+leaf gates (the time base's upper bits and the line snapshot) hang on an
+always-on tap of their own. Run 17 still fed the always-on tap from the end
+of the main trunk, so its clock crossed the die twice and that branch held
+the latest sink.
 
-Below the tap and the root gates, each branch net, register feed and leaf
-gate output gets its own tree from the tree builder, with BUFx12 to BUFx24
-SLVT buffers and no dummy loads. The leaf buffers, which drive registers only
-and are about 630 of the 850 tree buffers, are then changed to LVT. At SS and
-100 C a BUFx24 leaks 862 nW in SLVT and 135 nW in LVT, so this saves at most
-0.45 mW at every load, for about 6 ps more at the leaves. The tree of the
-ungated always-on registers, which runs on every cycle and is 130 ps early,
-uses BUFx12 LVT buffers.
+Below the gates, each branch net, register feed and leaf gate output gets
+its own tree from the tree builder, with BUFx12 to BUFx24 SLVT buffers and
+no dummy loads. At SS and 100 C a BUFx24 leaks 862 nW in SLVT and 135 nW in
+LVT, for about 6 ps more a stage, and an ICGx4 about 280 nW against 45 nW.
+So every leaf buffer that drives registers only is changed to LVT, and
+every leaf gate whose latest register is more than 20 ps before the latest
+sink is changed to LVT with its whole tree. The gates near the latest sink
+keep SLVT, so the swap does not move the insertion delay. The always-on
+register tree is in BUFx12 LVT, and the ``reg_clk`` tree, which runs at
+200 MHz on every cycle and has about 100 sinks on the west edge, in BUFx6f
+LVT. The trunks, the root gates and the branch trees from a root gate to
+its leaf gates stay SLVT.
 
 Balancing pads early groups with delay buffers (BUFx2 RVT, 45 to 52 ps each
 at SS), but never up to the latest sink. A branch more than 40 ps early gets
@@ -247,9 +313,10 @@ nearest whole buffer. A leaf buffer is padded by its earliest register
 toward 45 ps short, and a register still more than 45 ps early gets a
 buffer of its own, as long as neither ends within 5 ps of the latest sink.
 Padding every group to the latest, as in run 17, put two delay buffers
-(104 ps) on the latest paths and took the routed tree to 384 ps. The tree
-stage now ends at about 335 ps at SS with OCV (319 ps nominal) and 53 ps of
-skew, by estimate, which leaves about 30 ps for routing and the ECO.
+(104 ps) on the latest paths and took the routed tree to 384 ps. In run 21
+the routed tree ended at 319 ps nominal at SS (335 ps with the 5% late
+derate) and 58 ps of skew. The cap is judged on the nominal figure, which
+leaves about 30 ps, and about 15 ps with the derate.
 
 Floorplan
 ---------

@@ -91,28 +91,33 @@ foreach cell [get_cells u_gate_*] {
   if {$clock_pin eq "NULL" || [$clock_pin getNet] ne $port_net} {
     error "CTS: [$inst getName] is no clock gate on clk"
   }
-  lappend root_gates $inst
+  if {[$inst getName] eq "u_gate_control"} {
+    set control_gate $inst
+  } else {
+    lappend root_gates $inst
+  }
 }
-if {[llength $root_gates] != 3} {
-  error "CTS: expected three root clock gates, found [llength $root_gates]"
+if {[llength $root_gates] != 3 || ![info exists control_gate]} {
+  error "CTS: expected the control gate and three root gates at the centre, found [llength $root_gates] and [info exists control_gate]"
 }
+set all_root_gates [concat [list $control_gate] $root_gates]
 
 set leaf_gates {}
-foreach net [concat [list $port_net] [lmap gate $root_gates {[$gate findITerm GCLK] getNet}]] {
+foreach net [concat [list $port_net] [lmap gate $all_root_gates {[$gate findITerm GCLK] getNet}]] {
   foreach iterm [loads $net] {
     set inst [$iterm getInst]
-    if {[is_gate $inst] && [lsearch -exact $root_gates $inst] < 0} {
+    if {[is_gate $inst] && [lsearch -exact $all_root_gates $inst] < 0} {
       lappend leaf_gates $inst
     }
   }
 }
-foreach inst $root_gates {
+foreach inst $all_root_gates {
   $inst swapMaster [master $root_gate_cell]
 }
 foreach inst $leaf_gates {
   $inst swapMaster [master $leaf_gate_cell]
 }
-puts "CTS: [llength $root_gates] root gates as $root_gate_cell, [llength $leaf_gates] leaf gates as $leaf_gate_cell"
+puts "CTS: [llength $all_root_gates] root gates as $root_gate_cell, [llength $leaf_gates] leaf gates as $leaf_gate_cell"
 
 # Root gates
 # The three branch gates sit together at the die centre, where the trunk ends.
@@ -145,17 +150,24 @@ foreach inst $root_gates {
   [$inst findITerm CLK] connect $trunk_net
 }
 
-# Always-on branch
-# Its loads lie in the west half, so it has a trunk of its own from the clock pin, and its
-# tap sits at their centroid. Fed from the end of the trunk at the die centre (run 17),
-# the clock crossed the die twice and this branch set the latest sink. Fed from the first
-# trunk buffer, it slowed the trunk by 20 ps. Its buffer is smaller than the trunk's, since
-# both load the port's driver.
+# West trunk
+# The control and always-on branches load the west third, so they have a trunk of their
+# own from the clock pin. Fed from the end of the trunk at the die centre (run 17), the
+# clock crossed the die twice and this side set the latest sink. Fed from the first trunk
+# buffer, it slowed the trunk by 20 ps. Its buffer is smaller than the trunk's, since both
+# load the port's driver.
 set west [new_buffer clock_west BUFx8_ASAP7_75t_SL $port_net $trunk_start_x [expr {$pin_y + 4 * $row_height}]]
 set west_net [[$west findITerm Y] getNet]
+
+# Control gate at the centroid of its loads
+lassign [centroid [loads [[$control_gate findITerm GCLK] getNet]]] x y
+$control_gate setLocation [expr {round($x)}] [expr {round($y)}]
+[$control_gate findITerm CLK] connect $west_net
+
+# Always-on tap
 set always_on_sinks {}
 foreach iterm $sinks {
-  if {[lsearch -exact $root_gates [$iterm getInst]] < 0} {
+  if {[lsearch -exact $all_root_gates [$iterm getInst]] < 0} {
     lappend always_on_sinks $iterm
   }
 }
@@ -171,7 +183,7 @@ foreach iterm $always_on_sinks {
 # registers and one buffer for each SRAM clock pin. The three kinds of load are then
 # balanced against each other by delay buffers ahead of them.
 set branch_nets [list always-on $always_on_net]
-foreach inst $root_gates {
+foreach inst $all_root_gates {
   regexp {u_gate_([a-z]+)} [$inst getName] -> branch
   lappend branch_nets $branch [[$inst findITerm GCLK] getNet]
 }
@@ -218,7 +230,7 @@ detailed_placement
 # trunk, the gates at its end and the branch buffers are held where they were placed.
 set held {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_} [$inst getName]] || [lsearch -exact $root_gates $inst] >= 0} {
+  if {[regexp {^clock_} [$inst getName]] || [lsearch -exact $all_root_gates $inst] >= 0} {
     $inst setPlacementStatus FIRM
     lappend held $inst
   }
@@ -359,35 +371,72 @@ proc drives_registers_only {inst} {
   return 1
 }
 
-# Leaf buffers in LVT
-# The buffers that drive registers only are about 620 of the 850 in the tree. At SS and
-# 100 C a BUFx24 leaks 862 nW in SLVT and 135 nW in LVT, for about 6 ps more delay.
-set leaf_swaps 0
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]] && [drives_registers_only $inst]} {
-    $inst swapMaster [master [regsub {_SL$} [[$inst getMaster] getName] _L]]
-    incr leaf_swaps
-  }
-}
-puts "CTS: $leaf_swaps leaf buffers in LVT"
-
-# Ungated register tree in BUFx12 LVT
-# The always-on branch runs on every cycle, and in run 17 its two trees of BUFx24 SLVT took
-# 0.79 mW of the 3.77 mW at idle at SS. The tree of the ungated registers is early by
-# 130 ps, so there a BUFx12 LVT, at about a third of the power, only replaces padding.
-# On the tree to the always-on leaf gates it made that branch the latest by 13 ps.
+# Tree buffers below the stage that sets insertion delay
 proc tree_buffers_below {net} {
   set found {}
   foreach iterm [loads $net] {
     set inst [$iterm getInst]
-    if {[string match clkbuf_* [$inst getName]]} {
-      lappend found $inst
+    if {[string match clkbuf_* [$inst getName]] || ([is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+      if {![is_gate $inst]} {
+        lappend found $inst
+      }
       lappend found {*}[tree_buffers_below [[$inst getFirstOutput] getNet]]
     }
   }
   return $found
 }
 
+# LVT away from the latest sink
+# At SS and 100 C a BUFx24 leaks 862 nW in SLVT and 135 nW in LVT, for about 6 ps more a
+# stage, and an ICGx4 280 nW against 45 nW. Every leaf buffer that drives registers only
+# goes to LVT. A leaf gate whose latest register is more than 20 ps before the latest sink
+# goes to LVT with its whole tree, so the swap leaves the insertion delay where it is.
+estimate_parasitics -placement
+set latest_gate ""
+set gate_times {}
+foreach inst $leaf_gates {
+  set time [latest_below [$inst findITerm CLK]]
+  if {$time ne ""} {
+    dict set gate_times [$inst getName] $time
+    if {$latest_gate eq "" || $time > $latest_gate} {
+      set latest_gate $time
+    }
+  }
+}
+set lvt_buffers {}
+set lvt_gates 0
+foreach inst $leaf_gates {
+  if {![dict exists $gate_times [$inst getName]] || [dict get $gate_times [$inst getName]] > $latest_gate - 20.0} {
+    continue
+  }
+  $inst swapMaster [master ICGx4_ASAP7_75t_L]
+  incr lvt_gates
+  lappend lvt_buffers {*}[tree_buffers_below [[$inst findITerm GCLK] getNet]]
+}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [drives_registers_only $inst]} {
+    lappend lvt_buffers $inst
+  }
+}
+set lvt_buffers [lsort -unique $lvt_buffers]
+foreach inst $lvt_buffers {
+  $inst swapMaster [master [regsub {_SL$} [[$inst getMaster] getName] _L]]
+}
+puts [format "CTS: latest leaf gate sink %.1f ps, %d leaf gates and %d tree buffers in LVT" $latest_gate $lvt_gates [llength $lvt_buffers]]
+
+# reg_clk tree in BUFx6f LVT
+# It runs at 200 MHz on every cycle and has about 100 sinks on the west edge, where the
+# builder's BUFx24 SLVT took 67 uW at idle in run 21.
+set register_clock_buffers [tree_buffers_below [[$block findBTerm reg_clk] getNet]]
+foreach inst $register_clock_buffers {
+  $inst swapMaster [master BUFx6f_ASAP7_75t_L]
+}
+puts "CTS: [llength $register_clock_buffers] reg_clk tree buffers as BUFx6f_ASAP7_75t_L"
+
+# Ungated register tree in BUFx12 LVT
+# The always-on branch runs on every cycle, and in run 17 its two trees of BUFx24 SLVT took
+# 0.79 mW of the 3.77 mW at idle at SS. The tree of the ungated registers is early by
+# 130 ps, so there a BUFx12 LVT, at about a third of the power, only replaces padding.
 set register_buffers [tree_buffers_below [[[$block findInst clock_registers_always-on] findITerm Y] getNet]]
 foreach inst $register_buffers {
   $inst swapMaster [master BUFx12_ASAP7_75t_L]
@@ -473,8 +522,9 @@ proc groups {} {
 }
 
 # Across branches, at the root gates, the always-on tap and the register feed
-# A branch more than 40 ps early gets one delay buffer at a time ahead of its input,
-# timed again after each, as long as it stays short of the latest branch.
+# A branch more than 40 ps early gets one delay buffer at a time, timed again after each,
+# as long as it stays short of the latest branch. Behind a root gate the buffer goes after
+# the gate, where it stops with the branch.
 set reference ""
 for {set round 0} {$round < 8} {incr round} {
   update_timing
@@ -496,7 +546,12 @@ for {set round 0} {$round < 8} {incr round} {
     set time [dict get $branch_latest $branch]
     puts [format "CTS: round %d, branch %s latest %.1f ps" $round $branch $time]
     if {$time < $reference - 40.0 && $time + $delay_step < $reference} {
-      incr added [delay_pin [lindex $entry 1] 1]
+      set input [lindex $entry 1]
+      if {[is_gate [$input getInst]]} {
+        incr added [delay_gate [$input getInst] 1]
+      } else {
+        incr added [delay_pin $input 1]
+      }
     }
   }
   if {$added == 0} {

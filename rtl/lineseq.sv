@@ -64,7 +64,8 @@ module lineseq #(
   output logic                event_blank_overrun,
   output logic                event_start_overrun,
   output logic                event_row_started,
-  output logic                event_identity_row
+  output logic                event_identity_row,
+  output logic                event_next
 );
 
   localparam int          INCREMENT_WIDTH = 18 + $clog2(LANES);
@@ -213,6 +214,9 @@ module lineseq #(
   assign status_line_ready = prepared;
   assign status_preparing  = preparing;
   assign status_streaming  = streaming;
+
+  // The control branch opens for exactly the cycle in which an event is high.
+  assign event_next = ~reset_local & ((blank_in & preparing) | (start_in & streaming) | start_take);
 
   always_ff @(posedge clk)
     if (reset_local) begin

@@ -6,6 +6,7 @@
 module logger (
   input  logic         clk,
   input  logic         reset,
+  output logic         logger_active,
   input  logic         log_write,
   input  logic [127:0] log_entry,
   output logic [9:0]   log_count,
@@ -93,6 +94,8 @@ module logger (
     .write_data (log_entry),
     .read_data  (data_odd)
   );
+
+  assign logger_active = reset_local | read_busy | read_issued | log_read_valid;
 
   // Entry e and e + 1 in order
   assign log_read_data0 = read_odd ? data_odd : data_even;

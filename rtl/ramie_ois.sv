@@ -62,12 +62,21 @@ module ramie_ois #(
   );
 
   // root clock gates
+  logic enable_control;
   logic enable_residual;
   logic enable_grid;
   logic enable_remap;
+  logic clk_control;
   logic clk_residual;
   logic clk_grid;
   logic clk_remap;
+
+  clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (enable_control),
+    .test_enable (scan_en),
+    .gated_clk   (clk_control)
+  );
 
   clock_gate u_gate_residual (
     .clk         (clk),
@@ -97,12 +106,17 @@ module ramie_ois #(
   logic [31:0] access_wdata;
   logic        access_done;
   logic [31:0] access_rdata;
+  logic        request_seen;
+  logic        regport_active;
 
   regport u_regport (
-    .reg_clk      (reg_clk),
-    .reg_reset    (reg_reset),
-    .clk          (clk),
-    .reset        (reset),
+    .reg_clk        (reg_clk),
+    .reg_reset      (reg_reset),
+    .clk            (clk),
+    .clk_control    (clk_control),
+    .reset          (reset),
+    .request_seen   (request_seen),
+    .regport_active (regport_active),
     .reg_req      (reg_req),
     .reg_we       (reg_we),
     .reg_addr     (reg_addr),
@@ -161,12 +175,15 @@ module ramie_ois #(
   logic         event_start_overrun;
   logic         event_row_started;
   logic         event_identity_row;
+  logic         event_next;
+  logic         regfile_active;
 
   regfile #(
     .LANES (LANES)
   ) u_regfile (
-    .clk                 (clk),
+    .clk                 (clk_control),
     .reset               (reset),
+    .regfile_active      (regfile_active),
     .access_valid        (access_valid),
     .access_we           (access_we),
     .access_addr         (access_addr),
@@ -226,10 +243,14 @@ module ramie_ois #(
   // servo and position log
   logic         log_write;
   logic [127:0] log_entry;
+  logic         servo_active;
+  logic         logger_active;
 
   servo u_servo (
-    .clk           (clk),
+    .clk           (clk_control),
     .reset         (reset),
+    .control_on    (enable_control),
+    .servo_active  (servo_active),
     .gyro_valid    (gyro_valid),
     .gyro_ready    (gyro_ready),
     .gyro_data     (gyro_data),
@@ -263,8 +284,9 @@ module ramie_ois #(
   logic [127:0] log_read_data1;
 
   logger u_logger (
-    .clk            (clk),
+    .clk            (clk_control),
     .reset          (reset),
+    .logger_active  (logger_active),
     .log_write      (log_write),
     .log_entry      (log_entry),
     .log_count      (log_count),
@@ -432,7 +454,23 @@ module ramie_ois #(
     .event_blank_overrun (event_blank_overrun),
     .event_start_overrun (event_start_overrun),
     .event_row_started   (event_row_started),
-    .event_identity_row  (event_identity_row)
+    .event_identity_row  (event_identity_row),
+    .event_next          (event_next)
+  );
+
+  control_wake u_control_wake (
+    .clk            (clk),
+    .reset          (reset),
+    .gyro_valid     (gyro_valid),
+    .hall_valid     (hall_valid),
+    .request_seen   (request_seen),
+    .log_read_req   (log_read_req),
+    .event_next     (event_next),
+    .servo_active   (servo_active),
+    .logger_active  (logger_active),
+    .regfile_active (regfile_active),
+    .regport_active (regport_active),
+    .enable_control (enable_control)
   );
 
   // scan chains are stitched after placement

@@ -11,6 +11,7 @@ module regfile
 ) (
   input  logic         clk,
   input  logic         reset,
+  output logic         regfile_active,
 
   input  logic         access_valid,
   input  logic         access_we,
@@ -143,6 +144,8 @@ module regfile
     else if (mesh_complete)
       access_rdata <= access_we ? '0 : mesh_rdata;
   end
+
+  assign regfile_active = reset_local | access_valid | pending | mesh_wait | access_done;
 
   // Mesh access fields stay fixed from access_valid to access_done.
   assign mesh_we = access_we;

@@ -6,12 +6,17 @@
 // synchronized back to drive reg_ack and reg_rdata. After its own reset the compute side
 // holds a restart level until the register side echoes it, and takes no request until the
 // echo has fallen again. The register side raises a request only while the compute side is
-// seen idle, which also holds off new accesses after a register-side reset.
+// seen idle, which also holds off new accesses after a register-side reset. The compute
+// side runs on the control branch, and its two synchronizers on the free-running clock, so
+// that a request is seen while that branch is stopped and opens it.
 module regport (
   input  logic        reg_clk,
   input  logic        reg_reset,
   input  logic        clk,
+  input  logic        clk_control,
   input  logic        reset,
+  output logic        request_seen,
+  output logic        regport_active,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -43,7 +48,6 @@ module regport (
 
   // compute side
   logic        reset_local;
-  logic        request_seen;
   logic        take;
   logic        busy;
   logic        ack;
@@ -129,7 +133,7 @@ module regport (
 
   // compute side
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk_control)
     reset_local <= reset;
 
   sync_bit u_request_sync (
@@ -146,8 +150,10 @@ module regport (
 
   assign take = request_seen && !busy && !restart && !restart_pending && !echo_seen && !reset_local;
 
+  assign regport_active = reset_local | busy | ack | restart | restart_pending | access_valid;
+
   // Access sequence
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_control) begin
     if (reset_local) begin
       busy <= 1'b0;
       ack <= 1'b0;
@@ -171,14 +177,14 @@ module regport (
   // seen the restart and let its echo fall, by which time that acknowledge has drained. The
   // restart is a four-phase handshake of its own: it rises only while the echo is low and
   // falls only on the echo, so an echo left over from an earlier reset cannot end it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_control) begin
     if (reset_local)
       restart_pending <= 1'b1;
     else if (restart && echo_seen)
       restart_pending <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_control) begin
     if (restart && echo_seen)
       restart <= 1'b0;
     else if ((reset_local || restart_pending) && !echo_seen)
@@ -186,7 +192,7 @@ module regport (
   end
 
   // Access fields, held until access_done
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_control) begin
     if (take) begin
       access_we <= host_we;
       access_addr <= host_addr;
@@ -194,7 +200,7 @@ module regport (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_control) begin
     if (busy && !ack && access_done)
       rdata_hold <= access_rdata;
   end

@@ -8,6 +8,8 @@
 module servo (
   input  logic         clk,
   input  logic         reset,
+  input  logic         control_on,
+  output logic         servo_active,
   input  logic         gyro_valid,
   output logic         gyro_ready,
   input  logic [47:0]  gyro_data,
@@ -67,7 +69,8 @@ module servo (
   logic [31:0] sample_lens;
   logic [31:0] lens;
 
-  assign gyro_ready = gyro_open & ~closed;
+  // A sample is taken only on an edge that the control gate passes.
+  assign gyro_ready = gyro_open & ~closed & control_on;
   assign gyro_take = gyro_valid & gyro_ready;
 
   always_ff @(posedge clk) begin
@@ -186,7 +189,7 @@ module servo (
   logic act_pending;
   logic act_take;
 
-  assign hall_ready = hall_open & ~closed;
+  assign hall_ready = hall_open & ~closed & control_on;
   assign hall_take = hall_valid & hall_ready;
   assign start = hall_take & servo_enable;
   assign act_valid = act_pending & ~closed;
@@ -414,5 +417,12 @@ module servo (
   end
 
   assign act_data = {section_output[1][2], section_output[0][2]};
+
+  // Work in flight
+  // A Hall sample holds hall_open low until its command is taken, which covers the
+  // sequence, the accumulator pipeline and the actuator handshake.
+  assign servo_active = reset_local | ~gyro_open | gyro_update | log_write | leak_changed
+                      | (leak_shift != leak_shift_seen) | ~hall_open | hall_recorded
+                      | servo_busy | act_pending | commit;
 
 endmodule
