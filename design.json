@@ -68,6 +68,7 @@
       "+test=servo",
       "+test=reset_compute",
       "+test=reset_reg",
+      "+test=wake",
       "+test=backpressure",
       "+test=rows",
       "+test=review",

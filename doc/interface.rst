@@ -151,9 +151,9 @@ negated.
 
 ``act_valid`` rises at most 120 cycles after the Hall handshake and stays
 high with ``act_data`` = {command[1], command[0]} until the handshake on the
-actuator stream. ``hall_ready`` stays low from the Hall handshake until the
-cycle after the actuator handshake, so a stalled actuator stream stalls the
-Hall stream.
+actuator stream. ``hall_ready`` is low from the cycle after the Hall
+handshake up to and including the cycle of the actuator handshake, so a
+stalled actuator stream stalls the Hall stream.
 
 Time base
 ~~~~~~~~~

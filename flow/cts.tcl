@@ -91,7 +91,7 @@ foreach cell [get_cells u_gate_*] {
   if {$clock_pin eq "NULL" || [$clock_pin getNet] ne $port_net} {
     error "CTS: [$inst getName] is no clock gate on clk"
   }
-  if {[$inst getName] eq "u_gate_control"} {
+  if {[string match u_gate_control* [$inst getName]]} {
     set control_gate $inst
   } else {
     lappend root_gates $inst
@@ -392,6 +392,7 @@ proc tree_buffers_below {net} {
 # goes to LVT. A leaf gate whose latest register is more than 20 ps before the latest sink
 # goes to LVT with its whole tree, so the swap leaves the insertion delay where it is.
 estimate_parasitics -placement
+sta::worst_slack_cmd max
 set latest_gate ""
 set gate_times {}
 foreach inst $leaf_gates {
@@ -402,6 +403,9 @@ foreach inst $leaf_gates {
       set latest_gate $time
     }
   }
+}
+if {$latest_gate eq ""} {
+  error "CTS: no arrival below any leaf gate"
 }
 set lvt_buffers {}
 set lvt_gates 0

@@ -210,6 +210,8 @@ module ramie_ois_tb;
   int     reset_count = 0;
 
   bit        gyro_taken_prev = 0;
+  bit        gyro_valid_prev = 0;
+  bit        hall_valid_prev = 0;
   bit        servo_busy = 0;
   longint    hall_cycle = 0;
   bit [31:0] expected_command = '0;
@@ -223,6 +225,7 @@ module ramie_ois_tb;
   int        hall_count = 0;
   int        command_count = 0;
   longint    last_gyro_cycle = 0;
+  longint    last_hall_cycle = 0;
 
   typedef struct {
     int        row;
@@ -348,6 +351,8 @@ module ramie_ois_tb;
       end
     end
     monitor_window();
+    gyro_valid_prev = gyro_valid;
+    hall_valid_prev = hall_valid;
     drive_streams();
     drive_lines();
     if (cycle > watchdog_cycles) begin
@@ -387,21 +392,17 @@ module ramie_ois_tb;
     if (cycle > 4) outputs_low("compute reset asserted");
   endfunction
 
+  // A ready stays low while no sample is offered, so it shows the domain up only when it is high. Otherwise the
+  // domain counts as up in the fourth cycle after the release, the latest that the synchronizer allows, and a
+  // sample offered in the cycle before must then be taken.
   function automatic void monitor_leaving_reset();
-    if (gyro_ready) begin
+    if (gyro_ready || hall_ready || cycle >= release_cycle + 4) begin
       domain_up = 1;
       up_cycle = cycle;
-      check(cycle <= release_cycle + 4,
-            $sformatf("gyro_ready rose %0d cycles after the compute reset release, the bound is 4", cycle - release_cycle));
       if (coord_valid || coord_last || act_valid || line_identity || line_ready)
         fail("outputs other than the stream readies active in the first cycle after reset");
     end else begin
       outputs_low("compute reset passing the synchronizer");
-      if (cycle == release_cycle + 4) begin
-        fail("gyro_ready still low 4 cycles after the compute reset release");
-        domain_up = 1;
-        up_cycle = cycle;
-      end
     end
   endfunction
 
@@ -451,19 +452,19 @@ module ramie_ois_tb;
     bit act_taken = act_valid && act_ready;
 
     // Stream readies
-    if (cycle > up_cycle) begin
-      check(gyro_ready == !gyro_taken_prev,
-            $sformatf("gyro_ready is %b, expected %b (high except the cycle after a handshake)", gyro_ready, !gyro_taken_prev));
-    end
+    check(!(gyro_ready && gyro_taken_prev), "gyro_ready high in the cycle after a gyro handshake");
+    if (gyro_valid_prev && !gyro_taken_prev)
+      check(gyro_ready, "gyro_ready low in the cycle after gyro_valid was offered");
     if (servo_busy || cycle <= hall_low_until) begin
       check(!hall_ready, "hall_ready high while a Hall sample is being processed");
-    end else if (cycle > hall_free_after && !servo_write_in_flight()) begin
-      check(hall_ready, "hall_ready low while the servo is idle");
+    end else if (hall_valid_prev && cycle > hall_free_after && !servo_write_in_flight()) begin
+      check(hall_ready, "hall_ready low in the cycle after hall_valid was offered to an idle servo");
     end
 
     // Hall sample, whose command uses the angles before this cycle
     if (hall_taken) begin
       hall_count++;
+      last_hall_cycle = cycle;
       if (write_in_flight(ADDR_CTRL, ADDR_CTRL) || (model.servo_enable() && servo_write_in_flight()))
         fail("bench: servo register write in flight at a Hall sample");
       if (model.servo_enable()) begin
@@ -766,9 +767,9 @@ module ramie_ois_tb;
     line_row <= 13'(row);
   endfunction
 
-  // A line_blank in the very first cycle that the compute domain is out of reset
+  // A line_blank in the very first cycle that the compute domain is out of reset, as far as the ports show it
   always @(negedge clk) begin
-    if (blank_at_up && rst_n && !in_reset && !domain_up && gyro_ready) begin
+    if (blank_at_up && rst_n && !in_reset && !domain_up && (gyro_ready || hall_ready || cycle + 1 >= release_cycle + 4)) begin
       line_blank <= 1;
       line_row <= 13'(blank_at_up_row);
       blank_expect_next = EXPECT_TAKEN;
@@ -1179,6 +1180,7 @@ module ramie_ois_tb;
       "servo":         test_servo();
       "reset_compute": test_reset_compute();
       "reset_reg":     test_reset_reg();
+      "wake":          test_wake();
       "backpressure":  test_backpressure();
       "rows":          test_rows();
       "review":        test_review();
@@ -2289,6 +2291,324 @@ module ramie_ois_tb;
     read_angles();
     require(rows_checked == rows, $sformatf("%0d of %0d rows checked", rows_checked, rows));
     require(command_count == 3, $sformatf("%0d of 3 commands checked", command_count));
+  endtask
+
+  // Accesses to a stopped control branch
+
+  localparam int WAKE_GYRO = 0;
+  localparam int WAKE_HALL = 1;
+  localparam int WAKE_READ = 2;
+  localparam int WAKE_WRITE = 3;
+  localparam int WAKE_MESH = 4;
+  localparam int WAKE_ROW = 5;
+  localparam int WAKE_KINDS = 6;
+  localparam int QUIET_CYCLES = 400;
+
+  string wake_context = "";
+  int    rows_expected = 0;
+  int    commands_expected = 0;
+
+  function automatic string wake_name(int kind);
+    case (kind)
+      WAKE_GYRO:  return "gyro sample";
+      WAKE_HALL:  return "Hall sample";
+      WAKE_READ:  return "register read";
+      WAKE_WRITE: return "register write";
+      WAKE_MESH:  return "mesh write";
+      WAKE_ROW:   return "row";
+      default:    return "nothing";
+    endcase
+  endfunction
+
+  // No stream, register or line traffic for the quiet period
+  task automatic wait_quiet();
+    wait_streams_idle();
+    wait_lines_idle();
+    while (reg_ops.size() > 0 || access_active || bfm_state != BFM_IDLE || reg_req || reg_ack) @(negedge clk);
+    wait_cycles(QUIET_CYCLES);
+  endtask
+
+  // The partner kind, which may run alongside, picks a register that the two can share.
+  function automatic int wake_read_address(int partner);
+    case (partner)
+      WAKE_GYRO:  return ADDR_ANGLE_0;
+      WAKE_HALL:  return ADDR_LENS;
+      WAKE_WRITE: return ADDR_TARGET_GAIN_X;
+      WAKE_MESH:  return ADDR_ANGLE_2;
+      WAKE_ROW:   return ADDR_STATUS;
+      default:    return ADDR_ANGLE_1;
+    endcase
+  endfunction
+
+  // A row-group write must not meet a line_blank, and a servo-group write must not meet a Hall sample.
+  function automatic int wake_write_address(int partner);
+    case (partner)
+      WAKE_ROW:  return ADDR_TARGET_GAIN_Y;
+      WAKE_HALL: return ADDR_ROLL_GAIN;
+      -1:        return ADDR_EXPOSURE_DELAY;
+      default:   return ADDR_ROLL_GAIN;
+    endcase
+  endfunction
+
+  // One access that starts in the next cycle, checked before the task returns. Called at a falling edge of clk.
+  task automatic wake_access(int kind, int partner, int k);
+    longint offered = cycle + 2;
+    int previous_count;
+    int addr;
+    case (kind)
+      WAKE_GYRO: begin
+        previous_count = gyro_count;
+        push_gyro(gyro_word(300 + k), offered);
+        while (gyro_count == previous_count && cycle < offered + 40) @(negedge clk);
+        check(gyro_count == previous_count + 1 && last_gyro_cycle <= offered + 1,
+              $sformatf("gyro sample offered in cycle %0d not taken by the next cycle (%s)", offered, wake_context));
+      end
+      WAKE_HALL: begin
+        bit enabled = model.servo_enable();
+        previous_count = hall_count;
+        push_hall(hall_word(300 + k), offered);
+        while (hall_count == previous_count && cycle < offered + 40) @(negedge clk);
+        check(hall_count == previous_count + 1 && last_hall_cycle <= offered + 1,
+              $sformatf("Hall sample offered in cycle %0d not taken by the next cycle (%s)", offered, wake_context));
+        while (servo_busy && cycle < offered + 400) @(negedge clk);
+        if (enabled) commands_expected++;
+        check(command_count == commands_expected,
+              $sformatf("%0d of %0d commands checked after the Hall sample of cycle %0d (%s)", command_count, commands_expected,
+                        offered, wake_context));
+      end
+      WAKE_READ: begin
+        reg_check(wake_read_address(partner));
+      end
+      WAKE_WRITE: begin
+        addr = wake_write_address(partner);
+        reg_write(addr, addr == ADDR_TARGET_GAIN_Y ? 32'(16'(-2700 + 17 * k)) :
+                        addr == ADDR_EXPOSURE_DELAY ? 32'(1200 + 3 * k) : 32'(16'(2500 + 61 * k)));
+        reg_check(addr);
+      end
+      WAKE_MESH: begin
+        int r = 5 + k % 4;
+        int m = (k * 7) % MESH_COLUMNS;
+        reg_write(mesh_address(r, m), mesh_word(r, m, 3 + k));
+        reg_check(mesh_address(r, m));
+      end
+      WAKE_ROW: begin
+        rows_expected++;
+        schedule_blank(offered, 1000 + (k * 53) % 400, EXPECT_TAKEN);
+        schedule_start(offered + START_DELAY_8K, EXPECT_PREPARED);
+        wait_lines_idle();
+        check(rows_checked == rows_expected,
+              $sformatf("%0d of %0d rows checked after the line_blank of cycle %0d (%s)", rows_checked, rows_expected, offered,
+                        wake_context));
+      end
+      default: fail($sformatf("bench: no access of kind %0d", kind));
+    endcase
+  endtask
+
+  // How far into the first access the second one starts
+  function automatic int wake_delay(int first, int second);
+    case (first)
+      WAKE_GYRO: return second % 3;
+      WAKE_HALL: return 3 + 13 * second;
+      WAKE_ROW:  return second % 2 == 0 ? 20 + 40 * second : START_DELAY_8K + 200 + 300 * second;
+      default:   return 4 + 11 * second;
+    endcase
+  endfunction
+
+  task automatic register_reset_quiet();
+    wait_quiet();
+    reg_rst_n = 0;
+    repeat (6) @(negedge reg_clk);
+    @(negedge clk);
+    reg_rst_n = 1;
+  endtask
+
+  task automatic read_line_counts();
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_ROW_COUNT);
+    reg_check(ADDR_IDENTITY_COUNT);
+  endtask
+
+  task automatic test_wake();
+    int k = 0;
+    longint at;
+    longint last_beat;
+    int identity_expected;
+    watchdog_cycles = 300_000;
+    power_on();
+    program_servo();
+    program_residual(1200);
+    load_mesh_rows(5, 8, 0);
+    for (int n = 0; n < 8; n++) push_gyro(gyro_word(n), cycle + 20 + n * 150);
+    for (int n = 0; n < 3; n++) push_hall(hall_word(n), cycle + 90 + n * 400);
+    wait_streams_idle();
+    commands_expected = command_count;
+    rows_expected = rows_checked;
+
+    // Each kind alone
+    for (int kind = 0; kind < WAKE_KINDS; kind++) begin
+      wait_quiet();
+      wake_context = $sformatf("%s after a quiet period", wake_name(kind));
+      wake_access(kind, -1, k++);
+      read_angles();
+    end
+
+    // Each kind in the middle of another
+    for (int first = 0; first < WAKE_KINDS; first++) begin
+      for (int second = 0; second < WAKE_KINDS; second++) begin
+        int delay = wake_delay(first, second);
+        if (first == second) continue;
+        wait_quiet();
+        wake_context = $sformatf("%s after a quiet period, %s %0d cycles later", wake_name(first), wake_name(second), delay);
+        fork
+          wake_access(first, second, k);
+          begin
+            wait_cycles(delay);
+            wake_access(second, first, k + 1);
+          end
+        join
+        k += 2;
+        read_angles();
+      end
+    end
+
+    // Each kind in the first cycle after a register reset, then all at once
+    for (int kind = 0; kind < WAKE_KINDS; kind++) begin
+      register_reset_quiet();
+      wake_context = $sformatf("%s in the first cycle after a register reset", wake_name(kind));
+      wake_access(kind, -1, k++);
+      read_angles();
+    end
+    register_reset_quiet();
+    wake_context = "gyro and Hall samples, a row and a register read in the first cycle after a register reset";
+    fork
+      wake_access(WAKE_GYRO, WAKE_HALL, k);
+      wake_access(WAKE_HALL, WAKE_GYRO, k + 1);
+      wake_access(WAKE_ROW, WAKE_READ, k + 2);
+      wake_access(WAKE_READ, WAKE_ROW, k + 3);
+    join
+    k += 4;
+    read_angles();
+
+    // Two line events close together: a row start and a line_start overrun
+    identity_expected = identity_rows_checked;
+    for (int gap = 1; gap <= 3; gap += 2) begin
+      wait_quiet();
+      at = soonest();
+      schedule_start(at, EXPECT_IDENTITY);
+      schedule_start(at + gap, EXPECT_IGNORED);
+      identity_expected++;
+      wait_lines_idle();
+      read_line_counts();
+      reg_write(ADDR_STATUS, 3);
+      reg_check(ADDR_STATUS);
+    end
+
+    // A line_blank taken and one ignored, then a line_blank late in a preparation
+    wait_quiet();
+    at = soonest();
+    schedule_blank(at, 1234, EXPECT_TAKEN);
+    schedule_blank(at + 2, 1235, EXPECT_IGNORED);
+    schedule_start(at + START_DELAY_8K, EXPECT_PREPARED);
+    rows_expected++;
+    wait_lines_idle();
+    read_line_counts();
+    reg_write(ADDR_STATUS, 3);
+    wait_quiet();
+    at = soonest();
+    schedule_blank(at, 1236, EXPECT_TAKEN);
+    schedule_blank(at + last_warp_ready - 30, 1237, EXPECT_IGNORED);
+    schedule_start(at + START_DELAY_8K, EXPECT_PREPARED);
+    rows_expected++;
+    wait_lines_idle();
+    read_line_counts();
+    reg_write(ADDR_STATUS, 3);
+
+    // A line_start overrun long into a row, then a row start in the cycle after coord_last
+    wait_quiet();
+    schedule_start(soonest(), EXPECT_IDENTITY);
+    while (stream_state != STREAM_ACTIVE) @(negedge clk);
+    last_beat = stream_first_cycle + stream_beats - 1;
+    schedule_start(stream_first_cycle + 1000, EXPECT_IGNORED);
+    schedule_start(last_beat + 1, EXPECT_IDENTITY);
+    identity_expected += 2;
+    wait_lines_idle();
+    read_line_counts();
+    reg_write(ADDR_STATUS, 3);
+    reg_check(ADDR_STATUS);
+    check(identity_rows_checked == identity_expected,
+          $sformatf("%0d of %0d identity rows checked", identity_rows_checked, identity_expected));
+
+    // A LEAK_SHIFT write, then a gyro sample after a quiet period
+    for (int n = 0; n < 2; n++) begin
+      reg_write(ADDR_LEAK_SHIFT, n == 0 ? 32'h123 : 32'h0);
+      wait_quiet();
+      wake_context = $sformatf("gyro sample after a quiet period that follows a LEAK_SHIFT write of %0h", n == 0 ? 'h123 : 0);
+      wake_access(WAKE_GYRO, -1, k++);
+      read_angles();
+    end
+
+    // Samples held through a compute reset asserted while the branch is stopped, with a line_blank and a
+    // register read in the first cycle out of it. The reset clears CTRL, so the Hall sample is only recorded.
+    for (int n = 0; n < 2; n++) begin
+      int gyro_before;
+      int hall_before;
+      wait_quiet();
+      @(negedge clk);
+      push_gyro(gyro_word(500 + n), cycle + 2);
+      push_hall(hall_word(500 + n), cycle + 2);
+      @(negedge clk);
+      gyro_before = gyro_count;
+      hall_before = hall_count;
+      #0.21;
+      rst_n = 0;
+      blank_at_up = 1;
+      blank_at_up_row = 1100 + 97 * n;
+      wait_cycles(6 + 3 * n);
+      #0.17;
+      rst_n = 1;
+      reg_check(n == 0 ? ADDR_ROW_WIDTH : ADDR_LENS);
+      while (blank_at_up) @(negedge clk);
+      check(gyro_count == gyro_before + 1 && last_gyro_cycle == up_cycle,
+            $sformatf("gyro sample held through the compute reset not taken in the first cycle out of it (cycle %0d)", up_cycle));
+      check(hall_count == hall_before + 1 && last_hall_cycle == up_cycle,
+            $sformatf("Hall sample held through the compute reset not taken in the first cycle out of it (cycle %0d)", up_cycle));
+      schedule_start(up_cycle + START_DELAY_8K, EXPECT_PREPARED);
+      rows_expected = rows_checked + 1;
+      wait_lines_idle();
+      check(rows_checked == rows_expected, "row prepared from the first cycle after the compute reset not checked");
+      read_angles();
+    end
+
+    // Register accesses in the first register cycle after a compute reset, released at six phases of reg_clk
+    for (int n = 0; n < 6; n++) begin
+      wait_quiet();
+      @(posedge reg_clk);
+      wait_cycles(n);
+      #0.21;
+      rst_n = 0;
+      wait_cycles(6);
+      #0.17;
+      rst_n = 1;
+      wake_context = $sformatf("%s in the first register cycle after a compute reset", wake_name(WAKE_READ + n % 3));
+      wake_access(WAKE_READ + n % 3, -1, k++);
+      read_angles();
+    end
+
+    // The servo again after the reset cleared it
+    program_servo();
+    commands_expected = command_count;
+    wait_quiet();
+    wake_context = "Hall sample after a quiet period that follows a compute reset";
+    wake_access(WAKE_HALL, -1, k++);
+    wait_quiet();
+    wake_context = "gyro and Hall samples in one cycle after a quiet period";
+    fork
+      wake_access(WAKE_GYRO, WAKE_HALL, k);
+      wake_access(WAKE_HALL, WAKE_GYRO, k + 1);
+    join
+    read_all_registers();
+    require(command_count == commands_expected && command_count == 18, $sformatf("%0d of 18 commands checked", command_count));
+    require(rows_checked == rows_expected && rows_checked == 17, $sformatf("%0d of 17 rows checked", rows_checked));
   endtask
 
 endmodule
