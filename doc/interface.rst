@@ -87,6 +87,12 @@ The gyro, Hall and actuator streams are valid/ready streams. A source holds
 transfer. No stream takes or offers a transfer while the compute domain is
 in reset.
 
+The servo's clock stops when it has nothing to do, and the readies show it.
+If ``gyro_valid``, ``hall_valid``, ``act_valid``, ``reg_req``, ``reg_ack``,
+``line_blank`` and ``line_start`` have all been low for the last 400
+compute cycles, and neither domain has been in reset during them,
+``gyro_ready`` and ``hall_ready`` are low.
+
 Gyro samples and the angles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -20,6 +20,7 @@ module ramie_ois_tb;
   localparam int ROW_PERIOD_4K = 16_975;
   localparam int START_DELAY_4K = 400;
   localparam int REG_TIMEOUT = 2000;
+  localparam int QUIET_LIMIT = 400;
 
   // Ports
   logic                     clk = 0;
@@ -120,6 +121,7 @@ module ramie_ois_tb;
     if (max_first_pair >= 0) $display("FIGURE first_pair_cycles %0d", max_first_pair);
     if (max_warp_ready >= 0) $display("FIGURE warp_ready_cycles %0d", max_warp_ready);
     if (max_row_cycles_8k >= 0) $display("FIGURE row_cycles_8k %0d", max_row_cycles_8k);
+    $display("note: stream readies checked low in %0d cycles after %0d quiet cycles", quiet_checks, QUIET_LIMIT);
     $display("%s: %0d checks, %0d rows, %0d identity rows, %0d commands, %0d gyro and %0d Hall samples, %0d cycles",
              test_name, checks, rows_checked, identity_rows_checked, command_count, gyro_count, hall_count, cycle);
     if (errors == 0 && checks > 0) begin
@@ -226,6 +228,9 @@ module ramie_ois_tb;
   int        command_count = 0;
   longint    last_gyro_cycle = 0;
   longint    last_hall_cycle = 0;
+  longint    quiet_count = 0;
+  longint    quiet_checks = 0;
+  bit        quiet_reported = 0;
 
   typedef struct {
     int        row;
@@ -350,6 +355,7 @@ module ramie_ois_tb;
         monitor_lines();
       end
     end
+    monitor_quiet();
     monitor_window();
     gyro_valid_prev = gyro_valid;
     hall_valid_prev = hall_valid;
@@ -443,6 +449,26 @@ module ramie_ois_tb;
     end
     live_head = (live_head + 1) % 4;
     if (access_active && !access.we) add_window_value(model_read(access.addr));
+  endfunction
+
+  // Readies after a quiet period
+  // Only the first failure of each quiet period is reported.
+  function automatic void monitor_quiet();
+    bit busy = gyro_valid || hall_valid || act_valid || reg_req || reg_ack || line_blank || line_start;
+    if (busy || !rst_n || !reg_rst_n) begin
+      quiet_count = 0;
+      quiet_reported = 0;
+      return;
+    end
+    quiet_count++;
+    if (quiet_count < QUIET_LIMIT) return;
+    quiet_checks++;
+    checks++;
+    if ((gyro_ready || hall_ready) && !quiet_reported) begin
+      fail($sformatf("gyro_ready %b hall_ready %b after %0d cycles with no traffic and no reset", gyro_ready, hall_ready,
+                     quiet_count));
+      quiet_reported = 1;
+    end
   endfunction
 
   // Gyro, Hall and actuator streams
@@ -2302,7 +2328,8 @@ module ramie_ois_tb;
   localparam int WAKE_MESH = 4;
   localparam int WAKE_ROW = 5;
   localparam int WAKE_KINDS = 6;
-  localparam int QUIET_CYCLES = 400;
+  // Longer than QUIET_LIMIT, so that the readies are checked low at the end of every quiet period
+  localparam int QUIET_CYCLES = 500;
 
   string wake_context = "";
   int    rows_expected = 0;
@@ -2322,10 +2349,13 @@ module ramie_ois_tb;
 
   // No stream, register or line traffic for the quiet period
   task automatic wait_quiet();
+    longint checked;
     wait_streams_idle();
     wait_lines_idle();
     while (reg_ops.size() > 0 || access_active || bfm_state != BFM_IDLE || reg_req || reg_ack) @(negedge clk);
+    checked = quiet_checks;
     wait_cycles(QUIET_CYCLES);
+    check(quiet_checks > checked, "quiet period ended before the stream readies were checked");
   endtask
 
   // The partner kind, which may run alongside, picks a register that the two can share.
