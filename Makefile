@@ -182,7 +182,8 @@ power-ratios: $(FLOW)/6_final.odb
 
 # Formal equivalence of surviving mutants with the unit they mutate
 mutant-proofs:
-	python3 scripts/mutant_equivalence.py tests/cases/mutant_98.patch tests/cases/mutant_97_handshake.patch
+	python3 scripts/mutant_equivalence.py tests/cases/mutant_divide_done.patch tests/cases/mutant_row_index_handshake.patch
+	python3 scripts/handshake_proof.py
 
 # Static IR drop of each SRAM group, from the ir files of a sign-off run
 IR_OUT ?= build/signoff-full
