@@ -324,7 +324,10 @@ Floorplan
 Data runs west to east, so the floorplan follows it. The outline is a 1.5 to
 1 rectangle sized for 54% utilization over the cells at the start of
 placement (the synthesized cells with scan flops swapped in, and taps) and
-the seven macros.
+the seven macros. At RTL freeze that gave a core of 189.11 x 126.09 um
+(die 193.43 x 130.41 um), and the outline has stayed there since. The
+control branch took 56 um2 off the cells, so the utilization at the start
+of placement is now 53.8%.
 
 ======  ============  ==============================================================
 Region  x (of width)  Content

@@ -40,8 +40,21 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($height / $row_height) * $row_height}]
-puts [format "FLOORPLAN: cells %.0f um2, taps %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+puts [format "FLOORPLAN: cells %.0f um2, taps %.0f um2, macros %.0f um2, core at 54%% %.2f x %.2f um" \
   $cell_area $taps $macro_area $width $height]
+
+# Frozen outline
+# The outline was fixed at RTL freeze from the cells then, and the parent's floorplan
+# holds the block at that size. The later control branch took 56 um2 off the cells, so
+# the core stays at the frozen size and the utilization falls a little below 54%.
+set frozen_width 189.108
+set frozen_height 126.09
+if {abs($width - $frozen_width) > 1.0 || abs($height - $frozen_height) > 1.0} {
+  error [format "FLOORPLAN: the cells call for a core of %.2f x %.2f um, more than 1 um off the frozen outline" $width $height]
+}
+set width $frozen_width
+set height $frozen_height
+puts [format "FLOORPLAN: frozen core %.2f x %.2f um" $width $height]
 
 # The margin carries the pins and is a whole number of sites and rows.
 set margin 2.16

@@ -88,27 +88,31 @@ Open, each listed in `signoff/pending` with its figure:
   and joined to them stopped detailed routing on M6 (run 20), so M9 alone
   covers the SRAM groups, against the plan's M8 and M9.
 
-Mutants that the command's draw leaves alive, with the reason:
+Mutants that the command's draw leaves alive, with the reason. Both are
+proven equivalent by `make mutant-proofs`, which the command's own prover
+does not settle:
 
-- 18, `u_timebase.ts[30]` stuck at 1: time stamps are used only as
-  differences, and the mutant shows only when a row interpolates across
-  count 2^30, about a second of chip time, which no bench run can reach.
-- 98 (`divide_done` inverted for `fraction`) is equivalent.
-  `make mutant-proofs` (`scripts/mutant_equivalence.py`) proves it by
-  induction on a miter of the residual unit and its mutant
-  (`tests/cases/mutant_98.patch`); the command's own prover gives up on it.
-- 97 (`start` inverted for `row_index`) changes the unit's `row_index` port,
-  which the line sequencer does not read. With that port left out and the
-  inputs held to the preparation handshake, the same script proves the rest
-  of the unit equivalent (`tests/cases/mutant_97_handshake.patch`). That the
-  line sequencer keeps the handshake is not proven, so 97 stays listed.
-- 104 (`restart_echo` reset to 1) is now caught by `test=reset_reg`, which
-  holds the first access after overlapping resets of both domains to the
-  bounds in the interface specification (11 and 14 register cycles).
+- 96 (`start` inverted for `row_index` in the residual unit) differs only
+  while `blank_row` changes during a preparation. The residual unit is
+  proven equivalent to it by induction with its inputs held to the
+  preparation handshake (`tests/cases/mutant_row_index_handshake.patch`,
+  `scripts/mutant_equivalence.py`), and `scripts/handshake_proof.py` proves
+  by induction that the design keeps that handshake: the residual and grid
+  units change their done toggles only toward a pending request, on their
+  own gated clocks, and the line sequencer then holds `blank_row` and
+  `prep_req` while a request is pending. The last proof needs resets of at
+  least four cycles, which the interface requires.
+- 97 (`divide_done` inverted for `fraction`) is proven equivalent by
+  induction on a miter of the residual unit
+  (`tests/cases/mutant_divide_done.patch`).
 
-The script was seen to fail on a mutant that is not equivalent
-(`tests/cases/mutant_29.patch`, outputs differ in cycle 8) and on 97 with
-every output compared.
+The draw's mutants that keep the control clock running (18, the control
+enable stuck at 1, and 112) are caught by the bench's check that both
+stream readies are low after 400 quiet cycles. The equivalence script was
+seen to fail on a mutant that is not equivalent
+(`tests/cases/mutant_stamp_older.patch`, outputs differ in cycle 8), and
+the handshake proof on a line sequencer that loads `blank_row` while
+preparing (`tests/cases/handshake_blank_while_preparing.patch`).
 
 ## RTL freeze
 
