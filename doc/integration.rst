@@ -137,13 +137,29 @@ specification caps the compute clock's insertion delay at 350 ps and its
 skew at 80 ps at SS, which ``make clock-tree-check`` measures on nominal
 arrivals: 319.2 ps and 57.5 ps in run 21.
 
+Streams
+-------
+
+The servo's clock stops between samples, so ``gyro_ready`` and
+``hall_ready`` are low while the streams are quiet and rise in the cycle
+after ``gyro_valid`` or ``hall_valid``. A source that waits for ``ready``
+before raising ``valid`` would therefore never send. The sensor-hub fabric
+must raise ``valid`` and hold it with its data until the handshake, as the
+valid/ready protocol requires. A sample offered to a quiet block is taken
+one cycle later than before, which the 8 kHz and 16 kHz sample rates do not
+notice.
+
 Resets
 ------
 
 ``rst_n`` resets the compute domain and ``reg_rst_n`` the register domain.
 Both are active low, asserted asynchronously at the pin and released
 through a synchronizer in their own domain. Each must stay low for at least
-four cycles of its own clock. The parent may assert either one alone.
+four cycles of its own clock. The parent may assert either one alone. The
+four cycles matter: a two-cycle compute reset that falls while the
+residual branch is stopped can leave a preparation pending in the residual
+unit alone, and the handshake between the line sequencer and the gated
+branches is proven only for resets of four cycles or more.
 
 With ``rst_n`` alone, the block drops ``gyro_ready``, ``hall_ready``,
 ``act_valid``, ``coord_valid``, ``coord_last``, ``line_ready`` and

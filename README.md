@@ -116,12 +116,17 @@ preparing (`tests/cases/handshake_blank_while_preparing.patch`).
 
 ## RTL freeze
 
-The RTL is frozen as of this commit: it has not changed since commit c51c315,
-and the flow and sign-off figures above are from it. Synthesis gives 64,145
-cells and 12,195 um2, of which 4,448 um2 are the seven SRAMs. The outline is
-drawn from the cells as they enter placement, scan flops and taps in
-(8,309 um2 and 117 um2), and the SRAMs, at 54% utilization and an aspect of
-1.5, which gives a core of 189.11 x 126.09 um.
+The RTL was frozen at commit c51c315, and the outline drawn then from the
+cells as they entered placement (scan flops and taps in) and the SRAMs, at
+54% utilization and an aspect of 1.5: a core of 189.11 x 126.09 um. It has
+changed once since, for the control branch (commit 4b44a81), which stops the
+clock of the servo, logger, register file and register port between
+samples. The reason was run 21's idle power of 26.71% of 8K60 at SS, of
+which the always-on clock tree took 0.61 mW of 1.77 mW, and the change was
+reviewed against the requirements and the plan before its RTL was written
+(rows G1 to G6 in `doc/design_review.rst`). Synthesis now gives 63,499
+cells and 12,139 um2, of which 4,448 um2 are the seven SRAMs, and the
+outline stays frozen, at 53.8% utilization at the start of placement.
 
 ## Documents
 
