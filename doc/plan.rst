@@ -295,11 +295,15 @@ the latest sink.
 Below the gates, each branch net, register feed and leaf gate output gets
 its own tree from the tree builder, with BUFx12 to BUFx24 SLVT buffers and
 no dummy loads. At SS and 100 C a BUFx24 leaks 862 nW in SLVT and 135 nW in
-LVT, for about 6 ps more a stage, and an ICGx4 about 280 nW against 45 nW.
-So every leaf buffer that drives registers only is changed to LVT, and
+LVT and 20 nW in RVT, and each step up in threshold adds about 6 to 8 ps a
+stage. So every leaf buffer that drives registers only is changed to LVT,
 every leaf gate whose latest register is more than 20 ps before the latest
-sink is changed to LVT with its whole tree. The gates near the latest sink
-keep SLVT, so the swap does not move the insertion delay. The always-on
+sink is changed to LVT with its whole tree, and one more than 40 ps before
+it to RVT, where the slower cells take the place of delay buffers. The
+gates near the latest sink keep SLVT, so the swaps do not move the
+insertion delay. On the trial placement of the control-branch RTL, 178 of
+the 192 leaf gates went to RVT and 8 to LVT, with 574 and 219 of their tree
+buffers, and the tree stage needed 121 delay buffers instead of 186. The always-on
 register tree is in BUFx12 LVT, and the ``reg_clk`` tree, which runs at
 200 MHz on every cycle and has about 100 sinks on the west edge, in BUFx6f
 LVT. The trunks, the root gates and the branch trees from a root gate to

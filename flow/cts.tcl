@@ -386,11 +386,13 @@ proc tree_buffers_below {net} {
   return $found
 }
 
-# LVT away from the latest sink
-# At SS and 100 C a BUFx24 leaks 862 nW in SLVT and 135 nW in LVT, for about 6 ps more a
-# stage, and an ICGx4 280 nW against 45 nW. Every leaf buffer that drives registers only
-# goes to LVT. A leaf gate whose latest register is more than 20 ps before the latest sink
-# goes to LVT with its whole tree, so the swap leaves the insertion delay where it is.
+# LVT and RVT away from the latest sink
+# At SS and 100 C a BUFx24 leaks 862 nW in SLVT, 135 nW in LVT and 20 nW in RVT, and each
+# step up in threshold adds about 6 to 8 ps a stage. Every leaf buffer that drives
+# registers only goes to LVT. A leaf gate whose latest register is more than 20 ps before
+# the latest sink goes to LVT with its whole tree, and one more than 40 ps before it to
+# RVT, where the slower cells only replace delay buffers. The gates near the latest sink
+# keep SLVT, so the swaps leave the insertion delay where it is.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set latest_gate ""
@@ -407,26 +409,38 @@ foreach inst $leaf_gates {
 if {$latest_gate eq ""} {
   error "CTS: no arrival below any leaf gate"
 }
-set lvt_buffers {}
-set lvt_gates 0
-foreach inst $leaf_gates {
-  if {![dict exists $gate_times [$inst getName]] || [dict get $gate_times [$inst getName]] > $latest_gate - 20.0} {
-    continue
-  }
-  $inst swapMaster [master ICGx4_ASAP7_75t_L]
-  incr lvt_gates
-  lappend lvt_buffers {*}[tree_buffers_below [[$inst findITerm GCLK] getNet]]
-}
+set flavour_of {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_* [$inst getName]] && [drives_registers_only $inst]} {
-    lappend lvt_buffers $inst
+    dict set flavour_of $inst L
   }
 }
-set lvt_buffers [lsort -unique $lvt_buffers]
-foreach inst $lvt_buffers {
-  $inst swapMaster [master [regsub {_SL$} [[$inst getMaster] getName] _L]]
+set gate_counts {L 0 R 0}
+foreach inst $leaf_gates {
+  if {![dict exists $gate_times [$inst getName]]} {
+    continue
+  }
+  set early [expr {$latest_gate - [dict get $gate_times [$inst getName]]}]
+  if {$early > 40.0} {
+    set flavour R
+  } elseif {$early > 20.0} {
+    set flavour L
+  } else {
+    continue
+  }
+  $inst swapMaster [master ICGx4_ASAP7_75t_$flavour]
+  dict incr gate_counts $flavour
+  foreach buffer [tree_buffers_below [[$inst findITerm GCLK] getNet]] {
+    dict set flavour_of $buffer $flavour
+  }
 }
-puts [format "CTS: latest leaf gate sink %.1f ps, %d leaf gates and %d tree buffers in LVT" $latest_gate $lvt_gates [llength $lvt_buffers]]
+set buffer_counts {L 0 R 0}
+dict for {inst flavour} $flavour_of {
+  $inst swapMaster [master [regsub {_SL$} [[$inst getMaster] getName] _$flavour]]
+  dict incr buffer_counts $flavour
+}
+puts [format "CTS: latest leaf gate sink %.1f ps; leaf gates %d LVT and %d RVT; tree buffers %d LVT and %d RVT" \
+  $latest_gate [dict get $gate_counts L] [dict get $gate_counts R] [dict get $buffer_counts L] [dict get $buffer_counts R]]
 
 # reg_clk tree in BUFx6f LVT
 # It runs at 200 MHz on every cycle and has about 100 sinks on the west edge, where the
