@@ -372,15 +372,18 @@ proc drives_registers_only {inst} {
 }
 
 # Tree buffers below the stage that sets insertion delay
-proc tree_buffers_below {net} {
+# The builder names its tree buffers clkbuf_* and its balancing buffers delaybuf_*.
+proc tree_buffers_below {net {through_gates 1}} {
   set found {}
   foreach iterm [loads $net] {
     set inst [$iterm getInst]
-    if {[string match clkbuf_* [$inst getName]] || ([is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
-      if {![is_gate $inst]} {
+    set buffer [regexp {^(clkbuf|delaybuf)_} [$inst getName]]
+    set gate [expr {$through_gates && [is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"}]
+    if {$buffer || $gate} {
+      if {$buffer} {
         lappend found $inst
       }
-      lappend found {*}[tree_buffers_below [[$inst getFirstOutput] getNet]]
+      lappend found {*}[tree_buffers_below [[$inst getFirstOutput] getNet] $through_gates]
     }
   }
   return $found
@@ -442,9 +445,21 @@ dict for {inst flavour} $flavour_of {
 puts [format "CTS: latest leaf gate sink %.1f ps; leaf gates %d LVT and %d RVT; tree buffers %d LVT and %d RVT" \
   $latest_gate [dict get $gate_counts L] [dict get $gate_counts R] [dict get $buffer_counts L] [dict get $buffer_counts R]]
 
+# Always-on tap tree in BUFx12 LVT
+# Down to the always-on leaf gates it runs on every cycle, and the builder's three BUFx24
+# SLVT there took 73 uW of the trial run's 994 uW at idle.
+set tap_buffers [tree_buffers_below [[[$block findInst clock_always_on] findITerm Y] getNet] 0]
+foreach inst $tap_buffers {
+  $inst swapMaster [master BUFx12_ASAP7_75t_L]
+}
+foreach name {clock_always_on clock_registers_always-on} {
+  [$block findInst $name] swapMaster [master BUFx12_ASAP7_75t_L]
+}
+puts "CTS: [llength $tap_buffers] always-on tap tree buffers and the tap and register feed as BUFx12_ASAP7_75t_L"
+
 # reg_clk tree in BUFx6f LVT
 # It runs at 200 MHz on every cycle and has about 100 sinks on the west edge, where the
-# builder's BUFx24 SLVT took 67 uW at idle in run 21.
+# builder's BUFx24 SLVT took 67 uW at idle in run 21. Its balancing buffers go too.
 set register_clock_buffers [tree_buffers_below [[$block findBTerm reg_clk] getNet]]
 foreach inst $register_clock_buffers {
   $inst swapMaster [master BUFx6f_ASAP7_75t_L]

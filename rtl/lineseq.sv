@@ -85,9 +85,13 @@ module lineseq #(
 
   always_ff @(posedge clk) begin
     blank_in <= line_blank;
-    row_in   <= line_row;
     start_in <= line_start;
   end
+
+  // The row is read only with a line_blank taken, so it loads only with line_blank.
+  always_ff @(posedge clk)
+    if (line_blank)
+      row_in <= line_row;
 
   // Line state registers hold the pin-level state of the previous cycle, because the line timing is
   // registered before it is decided. line_ready is therefore driven from the next-state logic, so that a
