@@ -217,7 +217,8 @@ gate's test enable is ``scan_en``. The time base counts in a four-bit
 prescaler on the always-on branch, and its upper 28 bits load only on the
 prescaler's carry or the local reset, behind their own leaf gate, so 28 of
 its 32 flops are clocked once every 16 cycles. The count is the same as a
-plain 32-bit counter's.
+plain 32-bit counter's. The line row input register loads only with
+``line_blank``, since the row is read only with a ``line_blank`` taken.
 
 Power at idle
 ~~~~~~~~~~~~~
@@ -304,9 +305,10 @@ gates near the latest sink keep SLVT, so the swaps do not move the
 insertion delay. On the trial placement of the control-branch RTL, 178 of
 the 192 leaf gates went to RVT and 8 to LVT, with 574 and 219 of their tree
 buffers, and the tree stage needed 121 delay buffers instead of 186. The always-on
-register tree is in BUFx12 LVT, and the ``reg_clk`` tree, which runs at
-200 MHz on every cycle and has about 100 sinks on the west edge, in BUFx6f
-LVT. The trunks, the root gates and the branch trees from a root gate to
+register tree, the always-on tap's tree down to its leaf gates, the tap and
+the register feed are in BUFx12 LVT, and the ``reg_clk`` tree, which runs
+at 200 MHz on every cycle and has about 100 sinks on the west edge, in
+BUFx6f LVT, its balancing buffers included. The trunks, the root gates and the branch trees from a root gate to
 its leaf gates stay SLVT.
 
 Balancing pads early groups with delay buffers (BUFx2 RVT, 45 to 52 ps each
