@@ -155,8 +155,8 @@ test or run that covers it. Bench runs are named by their plusargs.
    * - G2
      - every saving at idle also comes off the 8K60 figure, so 15% needs about 0.91 mW saved in both runs, and the plan gave no projection; the always-on tree alone (0.61 mW) cannot reach it
      - serious
-     - the plan now projects each change from run 21's breakdown (0.87 to 0.94 mW in all) and adds the ``reg_clk`` tree in small LVT buffers and LVT leaf gates; the ratio is decided by the measurement
-     - ``make power-ratios`` on run 22
+     - the plan now projects each change from run 21's breakdown (0.87 to 0.94 mW in all) and adds the ``reg_clk`` tree in small LVT buffers and leaf gates in LVT or RVT; after run 22 measured 17.45%, the always-on tap tree went to BUFx12 LVT and the line row register to a gated load; the ratio is decided by the measurement
+     - ``make power-ratios`` on run 23
    * - G3
      - the time base's upper 28 bits, enabled by the prescaler's carry alone, are never cleared by a reset, since the reset holds the prescaler at 0
      - serious
@@ -166,7 +166,7 @@ test or run that covers it. Bench runs are named by their plusargs.
      - ANDing the control enable into ``act_valid`` adds a gate and a wire from the enable flop to a 500 ps output, and does nothing, since a waiting command keeps the branch on
      - minor
      - ``act_valid`` has no such term; the two readies keep theirs, timed against the port budgets
-     - sign-off port budgets on run 22
+     - sign-off port budgets on run 23
    * - G5
      - the stream readies were specified by the control branch's internal state, which no port shows, so a bench cannot check them
      - minor
@@ -176,4 +176,4 @@ test or run that covers it. Bench runs are named by their plusargs.
      - the plan claimed about 30 ps of tree margin, which holds only for the nominal figure (15 ps with the derate), and the LVT swap adds about 17 ps on the latest paths
      - minor
      - the plan states both figures; leaf gates within 20 ps of the latest sink keep SLVT with their trees, so the swap does not move the latest sink
-     - ``make clock-tree-check`` on run 22
+     - ``make clock-tree-check`` on run 23

@@ -228,3 +228,13 @@ decided something is beside this table.
      - 71,509
      - 13,720
      - r21_closing.rst
+   * - 22
+     - trial of the control branch through the final stage, in the working build folder, outline not yet frozen
+     - +12.0 (flow, after the leakage stage)
+     - 0
+     - +9.2 (flow)
+     - 0
+     - 0 (router)
+     - 71,035
+     - 13,798
+     - r22_control_branch.rst

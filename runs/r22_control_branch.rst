@@ -77,8 +77,7 @@ What followed
 
 Leaf gates more than 40 ps before the latest sink now go to RVT with their
 trees (20 nW for a BUFx24 against 135 nW in LVT), which on this placement
-took 178 gates and 574 tree buffers, so that run 23, the closing run, has
-the frozen outline and the RVT step. The always-on tap tree, the tap and
-the register feed then went to BUFx12 LVT, the ``reg_clk`` balancing
-buffers to BUFx6f LVT, and the line row register loads only with
-``line_blank``, for run 24.
+took 178 gates and 574 tree buffers. The always-on tap's tree, the tap and
+the register feed went to BUFx12 LVT, the ``reg_clk`` balancing buffers to
+BUFx6f LVT, and the line row register now loads only with ``line_blank``.
+Run 23, the closing run, has all of these and the frozen outline.
