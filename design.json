@@ -69,7 +69,6 @@
       "+test=reset_compute",
       "+test=reset_reg",
       "+test=wake",
-      "+test=backpressure",
       "+test=rows",
       "+test=review",
       "+test=workload",

@@ -97,6 +97,7 @@ module ramie_ois_tb;
   int     errors = 0;
   longint checks = 0;
   longint watchdog_cycles = 400_000;
+  longint watchdog_start = 0;
   bit     run_over = 0;
   longint max_first_pair = -1;
   longint max_warp_ready = -1;
@@ -361,8 +362,8 @@ module ramie_ois_tb;
     hall_valid_prev = hall_valid;
     drive_streams();
     drive_lines();
-    if (cycle > watchdog_cycles) begin
-      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+    if (cycle - watchdog_start > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still going %0d cycles after cycle %0d", test_name, watchdog_cycles, watchdog_start));
       finish_run();
     end
   end
@@ -1207,7 +1208,6 @@ module ramie_ois_tb;
       "reset_compute": test_reset_compute();
       "reset_reg":     test_reset_reg();
       "wake":          test_wake();
-      "backpressure":  test_backpressure();
       "rows":          test_rows();
       "review":        test_review();
       "workload":      test_workload();
@@ -1439,10 +1439,19 @@ module ramie_ois_tb;
     require(rows_checked == $size(offsets) + sweep + 1, $sformatf("%0d of %0d rows checked", rows_checked, $size(offsets) + sweep + 1));
   endtask
 
-  // Angle integration, servo commands, servo writes during a computation
+  // Servo, then actuator backpressure, each from its own power-on
   task automatic test_servo();
+    servo_commands();
+    wait_cycles(20);
+    servo_backpressure();
+  endtask
+
+  // Angle integration, servo commands, servo writes during a computation
+  task automatic servo_commands();
     int rates[10] = '{32767, -32768, 20000, -20000, 1, -1, 0, 12345, -31000, 32767};
+    int commands_before = command_count;
     longint at;
+    watchdog_start = cycle;
     watchdog_cycles = 160_000;
     power_on();
     program_servo();
@@ -1528,7 +1537,7 @@ module ramie_ois_tb;
     end
     act_mode = 0;
     read_angles();
-    require(command_count == 32, $sformatf("%0d of 32 commands checked", command_count));
+    require(command_count - commands_before == 32, $sformatf("%0d of 32 commands checked", command_count - commands_before));
 
     // Servo group writes requested just after a Hall sample wait for its command
     begin
@@ -1548,7 +1557,7 @@ module ramie_ois_tb;
         wait_streams_idle();
       end
     end
-    require(command_count == 44, $sformatf("%0d of 44 commands checked", command_count));
+    require(command_count - commands_before == 44, $sformatf("%0d of 44 commands checked", command_count - commands_before));
 
     // Filter states after a compute reset, then random sections over many commands
     compute_reset(8);
@@ -1559,7 +1568,7 @@ module ramie_ois_tb;
     end
     random_servo(6, 200);
     read_angles();
-    require(command_count == 1247, $sformatf("%0d of 1247 commands checked", command_count));
+    require(command_count - commands_before == 1247, $sformatf("%0d of 1247 commands checked", command_count - commands_before));
   endtask
 
   // Random coefficients kept well inside stability, so that sums stay clear of saturation
@@ -1890,7 +1899,10 @@ module ramie_ois_tb;
   endtask
 
   // Actuator held off until the Hall stream stalls, then drained in order
-  task automatic test_backpressure();
+  task automatic servo_backpressure();
+    int commands_before = command_count;
+    int hall_before = hall_count;
+    watchdog_start = cycle;
     watchdog_cycles = 60_000;
     power_on();
     program_servo();
@@ -1898,10 +1910,10 @@ module ramie_ois_tb;
     for (int k = 0; k < 5; k++) push_hall(hall_word(k), cycle + 10);
     for (int k = 0; k < 10; k++) push_gyro(gyro_word(k), cycle + 50 + k * 300);
     wait_cycles(3500);
-    check(hall_count == 1 && act_valid && !hall_ready, "Hall stream did not stall behind the actuator");
+    check(hall_count - hall_before == 1 && act_valid && !hall_ready, "Hall stream did not stall behind the actuator");
     act_mode = 0;
     wait_streams_idle();
-    check(hall_count == 5 && command_count == 5, "stalled Hall samples not drained");
+    check(hall_count - hall_before == 5 && command_count - commands_before == 5, "stalled Hall samples not drained");
 
     act_mode = 2;
     for (int k = 0; k < 30; k++) push_hall(hall_word(k + 10), cycle + 10);
@@ -1914,7 +1926,7 @@ module ramie_ois_tb;
     act_mode = 0;
     wait_streams_idle();
     read_angles();
-    require(command_count == 37, $sformatf("%0d of 37 commands checked", command_count));
+    require(command_count - commands_before == 37, $sformatf("%0d of 37 commands checked", command_count - commands_before));
   endtask
 
   // Gyro samples at irregular spacing, with a Hall sample now and then
