@@ -386,6 +386,7 @@ foreach flavor {SL L} {
 }
 set frozen {}
 set swaps {}
+set chunk_size 1000
 foreach {flavor threshold} $schedule {
   set ranked {}
   dict for {name candidate} $candidates {
@@ -406,78 +407,84 @@ foreach {flavor threshold} $schedule {
   }
   set ranked [lsort -real -decreasing -index 3 $ranked]
 
-  set round {}
-  foreach entry $ranked {
-    lassign $entry name master target saving
-    swap $name $target
-    dict set round $name [list $master $target $saving]
-  }
-  set swapped [dict size $round]
-  set undone 0
+  # A round goes in chunks, so that a chunk that must be undone whole costs only its own
+  # swaps. In run 23 one round of 7,122 swaps was undone whole after six checks.
+  for {set first 0} {$first < [llength $ranked]} {incr first $chunk_size} {
+    set round {}
+    foreach entry [lrange $ranked $first [expr {$first + $chunk_size - 1}]] {
+      lassign $entry name master target saving
+      swap $name $target
+      dict set round $name [list $master $target $saving]
+    }
+    set swapped [dict size $round]
+    set undone 0
 
-  for {set pass 1} {1} {incr pass} {
-    set failing [violations]
-    set drivers {}
-    if {[sta::max_slew_violation_count] > $slew_before || [sta::max_capacitance_violation_count] > $capacitance_before} {
-      set drivers [electrical_drivers]
-      if {[dict size $drivers] == 0} {
-        dict set drivers "" 1
-      }
-    }
-    if {[llength $failing] == 0 && [dict size $drivers] == 0} break
-    if {$pass > 6} {
-      if {$pass > 7} {
-        error "round $flavor above $threshold ps still fails with every swap undone"
-      }
-      foreach name [dict keys $round] {
-        undo $name
-      }
-      continue
-    }
-
-    foreach name [dict keys $drivers] {
-      if {[dict exists $round $name]} {
-        undo $name
-      }
-    }
-    foreach violation $failing {
-      lassign $violation delay end_pin deficit cells neighbors
-      set on_path {}
-      dict for {name cell_delay} $cells {
-        if {[dict exists $round $name]} {
-          lappend on_path [list $name [lindex [dict get $round $name] 2] $cell_delay]
+    for {set pass 1} {1} {incr pass} {
+      set failing [violations]
+      set drivers {}
+      if {[sta::max_slew_violation_count] > $slew_before || [sta::max_capacitance_violation_count] > $capacitance_before} {
+        set drivers [electrical_drivers]
+        if {[dict size $drivers] == 0} {
+          dict set drivers "" 1
         }
       }
-      set recovered 0.0
-      foreach entry [lsort -real -increasing -index 1 $on_path] {
-        lassign $entry name saving cell_delay
-        if {$delay eq "max" && $pass <= 4 && $recovered >= $deficit} break
-        undo $name
-        set recovered [expr {$recovered + 0.3 * $cell_delay}]
-      }
-      if {$recovered >= $deficit && $delay eq "max" && $pass <= 4} continue
-      set near 0
-      foreach name $neighbors {
-        if {[dict exists $round $name]} {
+      if {[llength $failing] == 0 && [dict size $drivers] == 0} break
+      if {$pass > 6} {
+        if {$pass > 7} {
+          error "round $flavor above $threshold ps still fails with every swap undone"
+        }
+        set first_end [expr {[llength $failing] > 0 ? [get_full_name [lindex $failing 0 1]] : "none"}]
+        puts "Leakage: chunk undone whole, [llength $failing] endpoints under their floors (first $first_end), [dict size $drivers] electrical drivers"
+        foreach name [dict keys $round] {
           undo $name
-          incr near
         }
+        continue
       }
-      if {[llength $on_path] + $near > 0} continue
-      foreach cell [get_fanin -to $end_pin -flat -only_cells] {
-        set name [get_full_name $cell]
+
+      foreach name [dict keys $drivers] {
         if {[dict exists $round $name]} {
           undo $name
         }
       }
+      foreach violation $failing {
+        lassign $violation delay end_pin deficit cells neighbors
+        set on_path {}
+        dict for {name cell_delay} $cells {
+          if {[dict exists $round $name]} {
+            lappend on_path [list $name [lindex [dict get $round $name] 2] $cell_delay]
+          }
+        }
+        set recovered 0.0
+        foreach entry [lsort -real -increasing -index 1 $on_path] {
+          lassign $entry name saving cell_delay
+          if {$delay eq "max" && $pass <= 4 && $recovered >= $deficit} break
+          undo $name
+          set recovered [expr {$recovered + 0.3 * $cell_delay}]
+        }
+        if {$recovered >= $deficit && $delay eq "max" && $pass <= 4} continue
+        set near 0
+        foreach name $neighbors {
+          if {[dict exists $round $name]} {
+            undo $name
+            incr near
+          }
+        }
+        if {[llength $on_path] + $near > 0} continue
+        foreach cell [get_fanin -to $end_pin -flat -only_cells] {
+          set name [get_full_name $cell]
+          if {[dict exists $round $name]} {
+            undo $name
+          }
+        }
+      }
     }
-  }
 
-  dict for {name swap} $round {
-    lappend swaps [list $name {*}$swap]
+    dict for {name swap} $round {
+      lappend swaps [list $name {*}$swap]
+    }
+    puts [format "Leakage: %-2s above %3d ps, %5d swaps, %5d undone, %d checks, worst %s, %.0f s" \
+      $flavor $threshold $swapped $undone $pass [worst_slacks] [expr {[clock seconds] - $start_time}]]
   }
-  puts [format "Leakage: %-2s above %3d ps, %5d swaps, %5d undone, %d checks, worst %s, %.0f s" \
-    $flavor $threshold $swapped $undone $pass [worst_slacks] [expr {[clock seconds] - $start_time}]]
 }
 
 # Results
