@@ -238,3 +238,23 @@ decided something is beside this table.
      - 71,035
      - 13,798
      - r22_control_branch.rst
+   * - 23
+     - make signoff from a clean clone of 75ee9b2; bench over twelve runs, port skew, leakage stage undone
+     - +9.6 (func, sign-off)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - not read
+     - not read
+     - r23_closing_attempt.rst
+   * - 24
+     - make signoff from a clean clone of 084050a; SIGNOFF FAIL on port skew only once recorded
+     - +9.6 (func, sign-off)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 71,267
+     - 13,584
+     - r24_closing.rst

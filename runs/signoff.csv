@@ -1,17 +1,17 @@
 name,figure,value
 ramie_ois,bench_first_pair_cycles,10
 ramie_ois,bench_row_cycles_8k,3840
-ramie_ois,bench_warp_ready_cycles,121
-ramie_ois,cell_area_um2,9272.54
+ramie_ois,bench_warp_ready_cycles,125
+ramie_ois,cell_area_um2,9136.06
 ramie_ois,core_area_um2,23844.6
 ramie_ois,die_area_um2,25224.9
-ramie_ois,excepted_endpoints,599
+ramie_ois,excepted_endpoints,601
 ramie_ois,exceptions,16
-ramie_ois,hold_slack_ns,0.008714
+ramie_ois,hold_slack_ns,0.008824
 ramie_ois,max_delays_ns,0.909
 ramie_ois,period_ns,0.909
-ramie_ois,power_mw,36.8154
-ramie_ois,setup_slack_ns,0.00856
-ramie_ois,synth_cells,64138
-ramie_ois,timed_endpoints,34312
-ramie_ois,wire_length_um,343806
+ramie_ois,power_mw,29.8434
+ramie_ois,setup_slack_ns,0.009641
+ramie_ois,synth_cells,63091
+ramie_ois,timed_endpoints,34349
+ramie_ois,wire_length_um,345058

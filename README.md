@@ -10,77 +10,69 @@ one flat ASAP7 macro at 1.1 GHz with seven SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-The picture is run 21's final database, drawn by `make picture`
+The picture is run 24's final database, drawn by `make picture`
 (`scripts/layout_picture.py`).
 
 ## Targets and results
 
-The design is not signed off. Every figure below is from run 21 in `runs/`,
-which is `make signoff` in a clean clone of commit 9c7512f (setup at SS
+The design is not signed off. Every figure below is from run 24 in `runs/`,
+which is `make signoff` in a clean clone of commit 084050a (setup at SS
 0.63 V 100 C, hold at every corner, extracted parasitics), with the
-command's whole run on it and our own checks after it. The bench figures
-are from the same run of the command. In that build the command failed only
-its `record` check, because the power figure it records had changed with the
-new corner and the leakage stage. The same build, judged again from the
-repository with `--record`, gave SIGNOFF PASS with the locked limits compared
-(excerpt in `runs/excerpts/r21_signoff.txt`), and its release bars
-(`make signoff-release`) passed on the same build with 29 checks. This build
-is release 1.0 (`doc/release.rst`), released not signed off. Two of our own checks fail:
-the power ratios and the views check. The commits after 9c7512f change no
-stage of the flow. They add the records, the documents, `runs/signoff.csv`,
-the mutant proofs and a bench test on overlapping resets, which the command's
-bench, coverage and mutant checks passed on the last commit.
+command's whole run on it and our own checks after it. Judged again from
+the repository with `--record`, with the locked limits compared, the command
+gave SIGNOFF FAIL on one check, `clocks`: one port register, the last flop
+of a scan chain, sits 46.1 ps after the mean clock arrival against 45.5 ps
+(`runs/excerpts/r24_signoff.txt`). The views check also fails its model
+timing. The commits after 084050a change no stage of the flow.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| compute clock at SS | 0.909 ns, 27 ps setup uncertainty | met, +8.6 ps | run 21, sign-off |
-| hold at every corner | no violation | met, +8.7 ps at FF, +16.8 ps at SS | run 21, sign-off |
-| register clock at SS | 5 ns, 150 ps uncertainty | met | run 21, sign-off |
-| scan mode at SS | 10 ns test clock | setup +450.8 ps, hold as above | run 21, sign-off |
-| port skew at port registers | 5% of the period from the mean | met (`clocks`, 16 of 16 items) | run 21, sign-off |
-| clock-pin slew at TT | 60 ps | 49.1 ps | run 21, sign-off |
-| insertion delay and skew at SS | 350 ps and 80 ps | 319.2 ps and 57.5 ps (nominal; 335.2 ps with the 5% late derate) | run 21, `make clock-tree-check` |
-| line start to first pair | at most 14 cycles | 10 | bench, every run |
-| line blank to warp line ready | at most 400 cycles | at most 146 | bench |
+| compute clock at SS | 0.909 ns, 27 ps setup uncertainty | met, +9.6 ps | run 24, sign-off |
+| hold at every corner | no violation | met, +8.8 ps at FF | run 24, sign-off |
+| register clock at SS | 5 ns, 150 ps uncertainty | met | run 24, sign-off |
+| scan mode at SS | 10 ns test clock | setup +248.5 ps, hold as above | run 24, sign-off |
+| port skew at port registers | 5% of the period from the mean | 46.1 ps against 45.5 ps at SS (open) | run 24, sign-off |
+| clock-pin slew at TT | 60 ps | 47.8 ps | run 24, sign-off |
+| insertion delay and skew at SS | 350 ps and 80 ps | 341.2 ps and 77.2 ps (nominal; 358.2 ps with the 5% late derate) | run 24, `make clock-tree-check` |
+| line start to first pair | at most 14 cycles | 10 | bench |
+| line blank to warp line ready | at most 400 cycles | at most 155 | bench |
 | 8K row, first to last beat | 3,840 cycles | 3,840 | bench, `test=workload` |
-| outline and utilization | 1.5 to 1, 54%, die at most 25,300 um2 | 189.11 x 126.09 um core, 54.0% at placement, 58.0% final, die 25,225 um2 | run 21 |
-| pins | coordinates and line timing east, rest west | 107 east, 255 west | floorplan check, run 21 |
-| layers | signals M1 to M7, supplies M8 and M9 | signals M2 to M7; M8 straps over the rows, M9 straps over the core | run 21, floorplan check |
-| scan | chains of at most 500 flops | 24 chains, at most 277 flops, all flushed | run 21, scan flush |
-| flops behind clock gates | at least 90% | 98.3% | run 21, `make cell-shares` |
-| SLVT share | at most 28% of cells | 2.0% | run 21, `make cell-shares` |
-| cells | about 50,000 placed (ceiling 100,000) | 71,509 placed with two lanes | run 21 |
-| static IR drop at SS | 2% per rail | 1.55%, SRAM pins at most 1.55% | run 21, sign-off and `make ir-groups` |
-| DRC and LVS | clean | both pass | run 21, sign-off |
-| 8K60 standard-cell power at SS | the base of the shares | 6.63 mW (7.22 mW at TT) | run 21, `make power-ratios` |
-| idle power at SS | at most 15% of 8K60 | 26.71% (open; 16.43% at TT) | run 21, `make power-ratios` |
-| 4K30 power at SS | at most 35% of 8K60 | 35.93% (open; 27.22% at TT) | run 21, `make power-ratios` |
+| outline and utilization | 1.5 to 1, 54%, die at most 25,300 um2 | 189.11 x 126.09 um core frozen at RTL freeze, 53.6% at placement, die 25,225 um2 | run 24 |
+| pins | coordinates and line timing east, rest west | 107 east, 255 west | floorplan check, run 24 |
+| layers | signals M1 to M7, supplies M8 and M9 | signals M2 to M7; M8 straps over the rows, M9 straps over the core | run 24, floorplan check |
+| scan | chains of at most 500 flops | 24 chains, all flushed | run 24, scan flush |
+| flops behind clock gates | at least 90% | 99.4% | run 24, `make cell-shares` |
+| SLVT share | at most 28% of cells | 2.6% | run 24, `make cell-shares` |
+| cells | about 50,000 placed (ceiling 100,000) | 71,267 placed with two lanes | run 24 |
+| static IR drop at SS | 2% per rail | 1.55%, SRAM pins at most 1.55% | run 24, sign-off and `make ir-groups` |
+| DRC and LVS | clean | both pass | run 24, sign-off |
+| 8K60 standard-cell power at SS | the base of the shares | 5.37 mW (6.19 mW at TT) | run 24, `make power-ratios` |
+| idle power at SS | at most 15% of 8K60 | 14.38% (5.86% at TT) | run 24, `make power-ratios` |
+| 4K30 power at SS | at most 35% of 8K60 | 25.20% (18.04% at TT) | run 24, `make power-ratios` |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model, the full RTL with two remap
-lanes and its twelve-run bench (all passing, with 99.5% line and 99.0% branch
-coverage and no exclusion), constraints for both modes, and the flow from
-synthesis through placement, the tree, routing, an ECO stage and a leakage
-recovery stage on the routed database, the final database, the GDS and the
-hand-off views. The command's whole run on run 21's build passes all of its
-checks that apply once the new figures are recorded. Our clock-tree, scan
-flush, four-state, cell-share, floorplan and IR-per-group checks pass.
+lanes and its twelve-run bench (all passing, with 99.5% line and 99.0%
+branch coverage and no exclusion), constraints for both modes, and the flow
+from synthesis through placement, the tree, routing, an ECO stage and a
+leakage recovery stage on the routed database, the final database, the GDS
+and the hand-off views. Both power ratios now pass at SS, since the control
+branch stops the clock of the servo, logger, register file and register
+port between samples (run 22 measured it first, run 24 closed it). Our
+clock-tree, scan flush, four-state, cell-share, floorplan, IR-per-group and
+power checks pass on run 24.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Idle power is 26.71% of 8K60 at SS against 15%, and 4K30 power 35.93%
-  against 35%. The tree's LVT leaf buffers, no dummy loads and the leakage
-  stage took them from 40.50% and 47.33% (run 18, on run 17's database). At
-  idle the always-on branch's clock (its tap, the BUFx24 SLVT tree to the 99
-  always-on leaf gates and the ungated register tree) still takes 0.61 mW of
-  the 1.77 mW, and leakage 0.79 mW, of which 0.30 mW is in the trees below
-  the gates, mostly their SLVT buffers above the leaves. What is left needs a gate over the
-  always-on leaf gates in the RTL, or a tree below the gates that is LVT
-  all through and still meets the insertion cap.
+- Port skew: `u_residual.oldest[2]` ends a scan chain, so the command
+  counts it as a port register of `scan_out`, and it is also the tree's
+  latest sink, 46.1 ps after the mean at SS against 45.5 ps. The ECO moves
+  only early port registers. The tree meets its caps (341.2 ps, 77.2 ps)
+  but with less room than in run 21.
 - The views check: the LEF, the pin sides and the ports all pass, but the
   timing models, timed as a black box in a small parent, read port setup at
-  SS 7.8 ps and port hold at FF 15.7 ps better than flat timing, over a
+  SS 7.9 ps and port hold at FF 7.8 ps better than flat timing, over a
   tolerance of 5 ps. OpenSTA's `write_timing_model` leaves out the on-chip
   variation derates and writes only the slowest clock-to-output path, so the
   parent should time the block's boundary flat from the netlist and SPEF.
@@ -168,7 +160,7 @@ Our own checks cover what the command does not measure:
 | `make fourstate` | `scripts/fourstate.sh` | no control output unknown after reset, in Icarus |
 | `make scan-flush` | `scripts/scan_flush.sh` | a pattern shifted through every chain of the final netlist |
 | `make power-ratios` | `scripts/power_ratios.sh` | standard-cell power at idle and 4K30 against 8K60 at SS (TT beside it), from gate-level activity over each bench run's marked steady-state window, with extracted parasitics and a breakdown by clock branch |
-| `make mutant-proofs` | `scripts/mutant_equivalence.py` | mutant 98 proven equivalent to its unit by induction, mutant 97 under the preparation handshake |
+| `make mutant-proofs` | `scripts/mutant_equivalence.py`, `scripts/handshake_proof.py` | mutants 96 and 97 proven equivalent by induction, 96 with the preparation handshake, which the second script proves the design keeps |
 | `make ir-groups` | `scripts/ir_groups.py` | static drop at each SRAM group's supply pins, from the ir check's files, at the corner of the limits |
 | `make views-check` | `scripts/check_views.py` | every port in the LEF on its edge and in both timing models, LEF size equal to the die, blockage and supply pins, and the models timed in a small parent against flat timing |
 
