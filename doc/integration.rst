@@ -100,7 +100,7 @@ does not cross the block on M8.
 
 In sign-off the block's static drop is computed with every M9 strap held at
 the supply, as if the parent fed each strap along its length. It may be at most 2% of
-the supply on each rail and was 1.55% at SS in run 21 (9.75 mV, at the warp
+the supply on each rail and was 1.55% at SS in run 24 (9.75 mV, at the warp
 line's supply pins). The drop in the parent's grid up to the block's M9
 straps adds to it, so the parent's grid may take the SoC's static drop
 budget less the block's 2%.
@@ -135,7 +135,8 @@ These are late arrivals with the 5% on-chip variation derate, from ``make
 views-check``, over 6,381 compute sinks and 93 register-port sinks. The
 specification caps the compute clock's insertion delay at 350 ps and its
 skew at 80 ps at SS, which ``make clock-tree-check`` measures on nominal
-arrivals: 319.2 ps and 57.5 ps in run 21.
+arrivals: 341.2 ps and 77.2 ps in run 24. The table above is still
+run 21's; run 24's views check read 273.6 to 358.2 ps at SS with the derate.
 
 Streams
 -------
@@ -241,15 +242,15 @@ steady state. The specification judges them at SS, with TT beside them.
 =====  ==================  ========  ========  ===================  =====
 Load   Bench run           SS        TT        Share of 8K60 at SS  Limit
 =====  ==================  ========  ========  ===================  =====
-8K60   ``test=workload``   6.63 mW   7.22 mW   100%
-idle   ``test=idle``       1.77 mW   1.19 mW   26.71%               15%
-4K30   ``test=rec4k30``    2.38 mW   1.96 mW   35.93%               35%
+8K60   ``test=workload``   5.37 mW   6.19 mW   100%
+idle   ``test=idle``       0.77 mW   0.36 mW   14.38%               15%
+4K30   ``test=rec4k30``    1.35 mW   1.12 mW   25.20%               35%
 =====  ==================  ========  ========  ===================  =====
 
-All six figures are from ``make power-ratios`` on run 21's final database,
-which is ``make signoff`` in a clean clone of commit 9c7512f. Idle and 4K30
-miss their limits at SS and are listed as open. The seven SRAMs come on top:
-9.67 mW at 8K60, 6.82 mW at idle and 7.20 mW during 4K30 recording, by the
+All six figures are from ``make power-ratios`` on run 24's final database,
+which is ``make signoff`` in a clean clone of commit 084050a. Both ratios
+meet their limits at SS. The seven SRAMs come on top: 3.78 mW at 8K60,
+0.91 mW at idle and 1.29 mW during 4K30 recording, by the
 kit's typical Liberty.
 
 Estimates
