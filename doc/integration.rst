@@ -136,7 +136,7 @@ views-check``, over 6,381 compute sinks and 93 register-port sinks. The
 specification caps the compute clock's insertion delay at 350 ps and its
 skew at 80 ps at SS, which ``make clock-tree-check`` measures on nominal
 arrivals: 341.2 ps and 77.2 ps in run 24. The table above is still
-run 21's; run 24's views check read 273.6 to 358.2 ps at SS with the derate.
+run 21's; run 24's views check read 277.2 to 358.2 ps at SS with the derate.
 
 Streams
 -------
