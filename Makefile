@@ -135,16 +135,17 @@ $(FLOW)/6_final.gds: $(FLOW)/6_gds.stamp $(FLOW)/6_final.odb
 
 # Hand-off views
 # Liberty is written in one session a corner. The netlist, SPEF and GDS are the final stage's.
-views: $(FLOW)/views/ramie_ois_SS.lib $(FLOW)/views/ramie_ois_FF.lib $(FLOW)/6_final.gds
+views: $(FLOW)/views/ramie_ois_SS.lib $(FLOW)/views/ramie_ois_SS_early.lib $(FLOW)/views/ramie_ois_FF.lib $(FLOW)/views/ramie_ois_FF_early.lib $(FLOW)/6_final.gds
 	cp $(FLOW)/6_final.gds $(FLOW)/views/ramie_ois.gds
 	cp $(FLOW)/6_final.v $(FLOW)/views/ramie_ois.v
 	cp $(FLOW)/6_final.spef $(FLOW)/views/ramie_ois.spef
 	ls -l $(FLOW)/views
 
-$(FLOW)/views/ramie_ois_SS.lib: $(FLOW)/6_final.odb flow/views.tcl
+# Each session writes its corner's late and early model.
+$(FLOW)/views/ramie_ois_SS.lib $(FLOW)/views/ramie_ois_SS_early.lib &: $(FLOW)/6_final.odb flow/views.tcl scripts/timing_model.tcl constraints/func.sdc
 	RAMIE_CORNER=slow $(OPENROAD) -log $(FLOW)/views_slow.log flow/views.tcl
 
-$(FLOW)/views/ramie_ois_FF.lib: $(FLOW)/6_final.odb flow/views.tcl
+$(FLOW)/views/ramie_ois_FF.lib $(FLOW)/views/ramie_ois_FF_early.lib &: $(FLOW)/6_final.odb flow/views.tcl scripts/timing_model.tcl constraints/func.sdc
 	RAMIE_CORNER=fast $(OPENROAD) -log $(FLOW)/views_fast.log flow/views.tcl
 
 # Hand-off views against the netlist, the final database and flat timing
@@ -192,7 +193,7 @@ ir-groups:
 	python3 scripts/ir_groups.py --out $(IR_OUT) --odb $(IR_ODB)
 
 # Layout picture for the README, from the database that PICTURE names
-PICTURE ?= $(FLOW)/3_place.odb
+PICTURE ?= $(FLOW)/6_final.odb
 picture:
 	mkdir -p build/picture
 	printf 'read_db %s\nwrite_def build/picture/layout.def\n' $(PICTURE) > build/picture/def.tcl

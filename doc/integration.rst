@@ -21,19 +21,30 @@ Views
 final database of the same build, and ``make views-check`` holds it to the
 netlist, the database and flat timing.
 
-=========================  =====================================================
-File                       Content
-=========================  =====================================================
-``ramie_ois.gds``          layout with the standard cells merged; the SRAMs
-                           are empty cells, since the kit has no layout for them
-``ramie_ois.lef``          abstract: size, pins, routing blockage and supply pins
-``ramie_ois_SS.lib``       timing model at the kit's SS corner, functional mode
-``ramie_ois_FF.lib``       timing model at the kit's FF corner, functional mode
-``ramie_ois.v``            final netlist, fillers and taps left out
-``ramie_ois.spef``         parasitics extracted from the final database
-``ramie_ois_func.sdc``     the functional constraints as the block was timed,
-                           reference registers resolved, without port drivers
-=========================  =====================================================
+============================  ==================================================
+File                          Content
+============================  ==================================================
+``ramie_ois.gds``             layout with the standard cells merged; the SRAMs
+                              are empty cells, since the kit has no layout for
+                              them
+``ramie_ois.lef``             abstract: size, pins, routing blockage and supply
+                              pins
+``ramie_ois_SS.lib``          timing model at the kit's SS corner, functional
+                              mode, with the latest clock-to-output (read with
+                              ``-max``)
+``ramie_ois_SS_early.lib``    the same with the earliest clock-to-output (read
+                              with ``-min``)
+``ramie_ois_FF.lib``          timing model at the kit's FF corner, functional
+                              mode, with the latest clock-to-output (read with
+                              ``-max``)
+``ramie_ois_FF_early.lib``    the same with the earliest clock-to-output (read
+                              with ``-min``)
+``ramie_ois.v``               final netlist, fillers and taps left out
+``ramie_ois.spef``            parasitics extracted from the final database
+``ramie_ois_func.sdc``        the functional constraints as the block was timed,
+                              reference registers resolved, without port
+                              drivers
+============================  ==================================================
 
 Placement
 ---------
@@ -181,31 +192,88 @@ acknowledged normally.
 Timing models
 -------------
 
-The Liberty models are written in the functional mode (``scan_en`` and
-``test_mode`` low) with the block's clock trees inside, so their arcs from
-``clk`` and ``reg_clk`` count from the clock pins. No driving cell is
-counted into them. ``scan_en`` and ``test_mode`` have no arcs, and the
-models also list ``VDD`` and ``VSS`` as plain inputs without arcs.
+The Liberty models are not written by OpenSTA's ``write_timing_model``,
+which leaves out the on-chip variation derates and gives each output one
+clock-to-output arc, its latest path. A parent then read hold at the outputs
+up to 263.6 ps better than flat timing (``coord_last`` at SS in run 24).
+Instead, ``scripts/timing_model.tcl`` times the final database in OpenSTA in
+each corner's ``make views`` session, with the extracted parasitics and the
+functional constraints, and writes the models from those figures. The
+derates of the constraints are therefore inside every arc: 5% on cells and
+nets, and 10% on the SRAMs.
 
-OpenSTA writes the models without on-chip variation, and each clock-to-output
-arc carries the slowest path to its output. A parent therefore reads hold at
-the block's outputs far better than it is. ``make views-check`` times run
-17's models in a small parent with the specification's port budgets and
-compares them with flat timing of the final database:
+The models are for the functional mode only. ``scan_en`` and ``test_mode``
+are held low and have no arcs, and scan timing at the parent is taken flat
+(see Test). Both clock trees are inside the block, so every arc counts from
+the ``clk`` or ``reg_clk`` pin:
 
-======  =====  =========  ===============  ==================================
-Corner  Check  Flat       Model in parent  Worst port, model less flat
-======  =====  =========  ===============  ==================================
-SS      setup  +3.1 ps    +24.0 ps         +36.7 ps (``line_blank``)
-SS      hold   +10.2 ps   +37.2 ps         +265.2 ps (``coord_last``)
-FF      setup  +154.5 ps  +169.6 ps        +24.1 ps (``scan_in[5]``)
-FF      hold   +5.5 ps    +20.1 ps         +145.2 ps (``coord_last``)
-======  =====  =========  ===============  ==================================
+- Each input has a setup and a hold check against the clock that captures
+  it, with the capture clock's insertion delay taken off, early for setup
+  and late for hold.
+- Each output has a clock-to-output arc through the launching clock's tree.
+- The clock pins carry the earliest and the latest insertion delay to a
+  register as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+- ``rst_n`` and ``reg_rst_n`` have a setup arc that holds the delay to their
+  farthest load without any clock insertion. This matches the one-cycle
+  ``set_max_delay -ignore_clock_latency`` that the constraints put on them,
+  which the parent must apply too. They have no hold arc.
 
-Until the models agree with flat timing within 5 ps, the parent should sign
-off the paths across the block's boundary flat, with ``ramie_ois.v`` and
-``ramie_ois.spef`` (read with ``read_spef -path`` for the instance), and use
-the models for planning only.
+Every table is timed point by point on the database. The checks are indexed
+by the clock pin's slew (10, 20, 40 and 80 ps) and the data pin's slew (5,
+10, 20, 40 and 80 ps), and the clock-to-output arcs by the clock pin's slew
+and the load on the output (2, 5, 10, 20 and 40 fF). An input's capacitance
+is its port net's, wire included. Outputs have none, since their tables
+count only the parent's load.
+
+OpenSTA keeps one delay per arc, so each corner has two files.
+``ramie_ois_SS.lib`` has the latest clock-to-output and the larger input
+capacitance, and ``ramie_ois_SS_early.lib`` has the earliest and the smaller.
+Their checks and insertion delays are the same. A parent reads both and takes
+the block's derates off the instance (here ``u_ois``), since the arcs
+already carry them and would otherwise be derated twice:
+
+.. code-block:: tcl
+
+   read_liberty -max ramie_ois_SS.lib
+   read_liberty -min ramie_ois_SS_early.lib
+   # netlist, link and the parent's own constraints
+   foreach type {-cell_delay -cell_check} {
+     foreach side {-early -late} {
+       set_timing_derate $type $side 1.0 [get_cells u_ois]
+     }
+   }
+
+The FF corner is read in the same way. A parent that reads
+``ramie_ois_SS.lib`` alone times hold at the outputs on the latest path,
+which is optimistic. The port budgets count from the clock at the block's
+pin plus the insertion delay to the block's reference register of that
+clock (see Clocks). The parent's input delays grow by it and its output
+delays shrink by it, late for setup and early for hold.
+
+``make views-check`` does exactly this in a small parent, which reads the
+functional constraints whole, port drivers and loads included. It compares
+every port's setup and hold slack with flat timing of the final netlist and
+SPEF. A port passes when the parent reads it at most 5 ps worse and at most
+2 ps better than flat. A port that is timed on one side only fails. Run 24's
+final database gives:
+
+======  =====  =====  ================  ===============  ===============
+Corner  Check  Ports  Model less flat   Worst flat       Worst model
+======  =====  =====  ================  ===============  ===============
+SS      setup  358    -0.3 to +0.0 ps   +10.7 ps         +10.5 ps
+SS      hold   356    -0.3 to +0.2 ps   +27.9 ps         +27.7 ps
+FF      setup  358    -0.4 to +0.2 ps   +176.9 ps        +177.1 ps
+FF      hold   356    -0.4 to +0.3 ps   +18.4 ps         +18.3 ps
+======  =====  =====  ================  ===============  ===============
+
+The two clocks are not counted. ``scan_en`` and ``test_mode`` have no path
+in the functional mode, and the resets have no hold check. The worst ports
+are ``line_identity`` (setup at SS), ``line_start`` (hold at SS),
+``hall_valid`` (setup at FF) and ``reg_wdata[1]`` (hold at FF). The check was
+also run on a copy of the SS model with the latest clock-to-output of
+``coord_data[12]`` made 10 ps faster
+(``tests/cases/views_faster_arc.py``). It failed on that port alone, which
+the parent read 9.8 ps better than flat.
 
 Test
 ----

@@ -1,4 +1,4 @@
-# Ramie-OIS hand-off views of one corner: Liberty, and at the slow corner the abstract LEF and the constraints as timed
+# Ramie-OIS hand-off views of one corner: late and early Liberty, and at the slow corner the abstract LEF and the constraints as timed
 set flow $::env(RAMIE_FLOW)
 set corner $::env(RAMIE_CORNER)
 set process [dict get {slow SS fast FF} $corner]
@@ -91,19 +91,4 @@ if {$corner eq "slow"} {
 
 # The model holds the tree's insertion delay, so no source latency is added to it.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ramie_ois_$process $views/ramie_ois_$process.lib
-
-# Mode note in the model
-# The model is written in the functional mode, where scan_en and test_mode are tied low and
-# have no arcs, so the note tells the parent that scan mode must be timed flat.
-set handle [open $views/ramie_ois_$process.lib]
-set model [read $handle]
-close $handle
-set note "functional mode only: scan_en and test_mode held at 0 and without arcs; time scan mode flat from ramie_ois.v and ramie_ois.spef"
-if {![regsub {comment\s*:\s*"";} $model "comment : \"$note\";" model]} {
-  error "no comment attribute in the written model"
-}
-set handle [open $views/ramie_ois_$process.lib w]
-puts -nonewline $handle $model
-close $handle
-puts "VIEWS: $views/ramie_ois_$process.lib"
+source $::env(RAMIE_ROOT)/scripts/timing_model.tcl

@@ -13,7 +13,7 @@ TOP = "ramie_ois"
 EAST_PREFIXES = ("line_", "coord_")
 SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
 SUPPLY_LAYERS = ["M8", "M9"]
-CORNERS = {"SS": "max", "FF": "min"}
+CORNERS = ("SS", "FF")
 SIDE_NAMES = {"max": "setup", "min": "hold"}
 
 
@@ -255,11 +255,13 @@ def timing_session(process, views, sdc, parent, work):
         errors = [line for line in lines if line.startswith("Error")]
         raise Failure(f"the {process} session did not finish (exit {result.returncode}; "
                       f"{errors[-1] if errors else 'no error line'}; see {log})")
-    session = {"libports": {}, "slacks": {}, "references": {}, "insertion": {}}
+    session = {"libports": {}, "slacks": {}, "references": {}, "insertion": {}, "clocks": set()}
     for line in lines:
         words = line.split()
         if words[:1] == ["LIBPORT"]:
-            session["libports"][words[1]] = words[2]
+            session["libports"].setdefault(words[1], {})[words[2]] = words[3]
+        elif words[:1] == ["CLOCKPORT"]:
+            session["clocks"].add(words[2])
         elif words[:1] == ["SLACK"]:
             session["slacks"][(words[1], words[2], words[3])] = float(words[4])
         elif words[:1] == ["REFERENCE"]:
@@ -270,11 +272,10 @@ def timing_session(process, views, sdc, parent, work):
     return session
 
 
-def worst(slacks, label, side):
-    found = [(value, port) for (where, kind, port), value in slacks.items() if where == label and kind == side]
-    if not found:
-        raise Failure(f"no {SIDE_NAMES[side]} path through a port in the {label} timing")
-    return min(found)
+def print_ports(title, rows):
+    print(f"  {title}")
+    for difference, port, flat, model in rows:
+        print(f"    {port:18} flat {flat:+9.1f} ps  model {model:+9.1f} ps  model less flat {difference:+7.1f} ps")
 
 
 def main():
@@ -284,6 +285,8 @@ def main():
     parser.add_argument("--sdc", default=ROOT / "constraints/func.sdc", type=Path)
     parser.add_argument("--work", default=ROOT / "build/views_check", type=Path)
     parser.add_argument("--tolerance", default=5.0, type=float, help="ps between parent and flat slack")
+    parser.add_argument("--optimism", default=2.0, type=float, help="ps that the parent may read better than flat")
+    parser.add_argument("--shown", default=5, type=int, help="ports listed at each end of the range")
     parser.add_argument("--pin-map", action="store_true", help="also list each port's edge and span")
     options = parser.parse_args()
     views = options.views.resolve()
@@ -373,49 +376,66 @@ def main():
             except Failure as error:
                 report.fail(str(error))
     for process, session in sessions.items():
-        libports = session["libports"]
-        absent = [name for name in bits if name not in libports]
-        report.check(not absent, f"{TOP}_{process}.lib has {len(bits) - len(absent)} of the {len(bits)} netlist ports"
-                     + (f" (missing: {', '.join(absent[:8])})" if absent else ""))
-        wrong = [name for name in bits if name in libports and libports[name] != bits[name]]
-        report.check(not wrong, f"{TOP}_{process}.lib directions as in the netlist"
-                     + (f" (not: {', '.join(wrong[:8])})" if wrong else ""))
-        others = sorted(name for name in libports if name not in bits)
-        if others:
-            report.note(f"{TOP}_{process}.lib also has {', '.join(others)}, which the netlist lacks")
+        for library in (f"{TOP}_{process}", f"{TOP}_{process}_early"):
+            libports = session["libports"].get(library, {})
+            absent = [name for name in bits if name not in libports]
+            report.check(not absent, f"{library} has {len(bits) - len(absent)} of the {len(bits)} netlist ports"
+                         + (f" (missing: {', '.join(absent[:8])})" if absent else ""))
+            wrong = [name for name in bits if name in libports and libports[name] != bits[name]]
+            report.check(not wrong, f"{library} directions as in the netlist"
+                         + (f" (not: {', '.join(wrong[:8])})" if wrong else ""))
+            others = sorted(name for name in libports if name not in bits)
+            if others:
+                report.note(f"{library} also has {', '.join(others)}, which the netlist lacks")
 
-    for process, judged in CORNERS.items():
+    # Every port's slack, model in the parent against flat
+    for process in CORNERS:
         if process not in sessions:
             continue
-        slacks = sessions[process]["slacks"]
-        for clock, (sinks, latest, latest_pin, earliest, earliest_pin, mean) in sorted(
-                sessions[process]["insertion"].items()):
+        session = sessions[process]
+        slacks = session["slacks"]
+        for clock, (sinks, latest, latest_pin, earliest, earliest_pin, mean) in sorted(session["insertion"].items()):
             report.note(f"{process}: {clock} insertion over {sinks} sinks {earliest:.1f} to {latest:.1f} ps, "
                         f"mean {mean:.1f} ps (latest {latest_pin}, earliest {earliest_pin})")
-        for clock, (pin, late, early) in sorted(sessions[process]["references"].items()):
+        for clock, (pin, late, early) in sorted(session["references"].items()):
             report.note(f"{process}: budgets on {clock} count from {pin}, {late:.1f} ps late and "
                         f"{early:.1f} ps early after the clock net's first load")
+        ports = [name for name in bits if name not in session["clocks"]]
+        if not ports:
+            report.fail(f"{process}: no port to compare")
         for side in ("max", "min"):
-            flat, flat_port = worst(slacks, "flat", side)
-            model, model_port = worst(slacks, "parent", side)
-            difference = model - flat
-            summary = (f"{process} {SIDE_NAMES[side]}: flat {flat:+.1f} ps ({flat_port}), "
-                       f"model in parent {model:+.1f} ps ({model_port}), difference {difference:+.1f} ps")
-            if side == judged:
-                report.check(abs(difference) <= options.tolerance, f"{summary} (at most {options.tolerance:g})")
-            else:
-                report.note(summary)
-            ports = {port for where, kind, port in slacks if kind == side}
-            pairs = [(slacks[("parent", side, port)] - slacks[("flat", side, port)], port) for port in ports
-                     if ("parent", side, port) in slacks and ("flat", side, port) in slacks]
-            unmatched = sorted(port for port in ports if ("parent", side, port) not in slacks
-                               or ("flat", side, port) not in slacks)
-            if pairs:
-                low, high = min(pairs), max(pairs)
-                report.note(f"{process} {SIDE_NAMES[side]} by port, model less flat: {low[0]:+.1f} ps ({low[1]}) "
-                            f"to {high[0]:+.1f} ps ({high[1]}) over {len(pairs)} ports")
-            if unmatched:
-                report.note(f"{process} {SIDE_NAMES[side]}: timed in one of the two only: {', '.join(unmatched[:8])}")
+            check = SIDE_NAMES[side]
+            rows = []
+            for port in ports:
+                flat = slacks.get(("flat", side, port))
+                model = slacks.get(("parent", side, port))
+                if flat is None and model is None:
+                    continue
+                if flat is None or model is None:
+                    report.fail(f"{process} {check} {port}: timed only "
+                                f"{'flat' if model is None else 'in the parent'} "
+                                f"({(flat if model is None else model):+.1f} ps)")
+                    continue
+                rows.append((model - flat, port, flat, model))
+            untimed = [port for port in ports if ("flat", side, port) not in slacks
+                       and ("parent", side, port) not in slacks]
+            if untimed:
+                report.note(f"{process} {check}: no path on either side through {', '.join(untimed)}")
+            if not rows:
+                report.fail(f"{process} {check}: no port timed on both sides")
+                continue
+            rows.sort(reverse=True)
+            outside = [row for row in rows if row[0] > options.optimism or row[0] < -options.tolerance]
+            worst_flat = min(rows, key=lambda row: row[2])
+            worst_model = min(rows, key=lambda row: row[3])
+            report.check(not outside, f"{process} {check}: {len(rows)} ports, model less flat "
+                         f"{rows[-1][0]:+.1f} to {rows[0][0]:+.1f} ps (allowed {-options.tolerance:+g} to "
+                         f"{options.optimism:+g}), {len(outside)} outside; worst flat {worst_flat[2]:+.1f} ps "
+                         f"({worst_flat[1]}), worst model {worst_model[3]:+.1f} ps ({worst_model[1]})")
+            print_ports("most optimistic", rows[:options.shown])
+            print_ports("most pessimistic", rows[::-1][:options.shown])
+            if outside:
+                print_ports(f"outside the window ({len(outside)}, the first 20)", outside[:20])
 
     print(f"CHECK VIEWS {'FAIL' if report.failures else 'PASS'}: {report.failures} failed")
     return 1 if report.failures else 0

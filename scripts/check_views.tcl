@@ -17,45 +17,44 @@ foreach vt {L R SL} {
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
   read_liberty $library/$macro.lib
 }
-read_liberty $views/ramie_ois_$process.lib
+read_liberty -max $views/ramie_ois_$process.lib
+read_liberty -min $views/ramie_ois_${process}_early.lib
 
 # Model ports
-set model [get_lib_cells ramie_ois_$process/ramie_ois]
-set ports [$model liberty_port_iterator]
-while {[$ports has_next]} {
-  set port [$ports next]
-  if {[$port is_bus]} {
-    set bits [$port member_iterator]
-    while {[$bits has_next]} {
-      set bit [$bits next]
-      puts "LIBPORT [get_name $bit] [get_property $bit direction]"
+foreach library [list ramie_ois_$process ramie_ois_${process}_early] {
+  set model [get_lib_cells $library/ramie_ois]
+  set ports [$model liberty_port_iterator]
+  while {[$ports has_next]} {
+    set port [$ports next]
+    if {[$port is_bus]} {
+      set bits [$port member_iterator]
+      while {[$bits has_next]} {
+        set bit [$bits next]
+        puts "LIBPORT $library [get_name $bit] [get_property $bit direction]"
+      }
+      $bits finish
+    } else {
+      puts "LIBPORT $library [get_name $port] [get_property $port direction]"
     }
-    $bits finish
-  } else {
-    puts "LIBPORT [get_name $port] [get_property $port direction]"
   }
+  $ports finish
 }
-$ports finish
 
 # Port delays as the constraints give them
-# Each delay is recorded with its clock and reference register. In the parent, input delays
+# Each delay's reference register is recorded with its clock. In the parent, input delays
 # grow and output delays shrink by the reference register's insertion delay, since the
 # budgets count from the clock at the block's registers and the model counts from its pin.
-set budgeted {}
 set reference {}
 set shift {}
 rename set_input_delay sdc_set_input_delay
 rename set_output_delay sdc_set_output_delay
 
 proc shifted_delay {command sign args} {
-  global budgeted reference shift
+  global reference shift
   set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
   set at [lsearch -exact $args -reference_pin]
   if {$at >= 0} {
     dict set reference $clock [get_full_name [lindex $args [expr {$at + 1}]]]
-  }
-  foreach port [lindex $args end] {
-    dict set budgeted [get_full_name $port] 1
   }
   if {[dict exists $shift $clock]} {
     if {"-max" in $args} {
@@ -79,10 +78,18 @@ proc set_output_delay {args} {
   shifted_delay sdc_set_output_delay -1 {*}$args
 }
 
-# Worst slack of each budgeted port
+# Worst slack of every port but the clocks
 proc port_slacks {label} {
-  foreach name [lsort [dict keys $::budgeted]] {
-    set port [get_ports $name]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+      puts "CLOCKPORT $label [get_full_name $source]"
+    }
+  }
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
     set key [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
     foreach side {max min} {
       set paths [find_timing_paths $key $port -path_delay $side]
@@ -152,8 +159,9 @@ if {[dict size $shift] == 0} {
 }
 
 # Parent around the model
-# The parent reads the block's functional constraints whole, uncertainty and derates
-# included, as a parent at sign-off would apply them to the model's arcs.
+# The parent reads the block's functional constraints whole, drivers, loads, uncertainty and
+# derates included. The model's arcs already carry the block's derates, so the instance is
+# derated by 1.0, as the integration notes ask of a parent.
 read_verilog $::env(CHECK_PARENT)
 link_design parent
 if {[get_property [get_cells u_block] liberty_cell] eq "NULL"} {
@@ -162,8 +170,12 @@ if {[get_property [get_cells u_block] liberty_cell] eq "NULL"} {
 
 # The sign-off SDC procedures remember the flat netlist's pins, which the new link has freed.
 set ::clock_arrival::referenced {}
-set budgeted {}
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+foreach type {-cell_delay -cell_check} {
+  foreach side {-early -late} {
+    set_timing_derate $type $side 1.0 [get_cells u_block]
+  }
+}
 port_slacks parent
 puts "DONE $process"
