@@ -119,6 +119,86 @@ foreach inst $leaf_gates {
 }
 puts "CTS: [llength $all_root_gates] root gates as $root_gate_cell, [llength $leaf_gates] leaf gates as $leaf_gate_cell"
 
+# Leaf gate clones by location
+# Synthesis gives one gate to each enable, however far its registers lie apart. In run 24
+# one residual gate drove 281 registers over 116 by 59 um through three buffer levels, and
+# its long branch wires set the latest sink: 22 ps later after routing than the placement
+# estimate. A gate whose registers span more than 60 um (width plus height), or number
+# more than 150, is split in halves across its longer side until every part fits, and each
+# part gets its own copy of the gate, on the same clock and enables, at its centroid.
+set clone_span [expr {60.0 * $micron}]
+set clone_sinks 150
+set clone_least 16
+
+proc span_of {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]
+}
+
+proc split_by_location {iterms} {
+  lassign [span_of $iterms] width height
+  set count [llength $iterms]
+  if {($width + $height <= $::clone_span && $count <= $::clone_sinks) || $count < 2 * $::clone_least} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set keyed [lmap iterm $iterms {
+    set position [$iterm getAvgXY]
+    list [lindex $position $axis] [$iterm getId] $iterm
+  }]
+  set ordered [lmap entry [lsort -real -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  set half [expr {$count / 2}]
+  concat [split_by_location [lrange $ordered 0 [expr {$half - 1}]]] \
+    [split_by_location [lrange $ordered $half end]]
+}
+
+set clone_count 0
+set cloned_gates 0
+foreach gate $leaf_gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set registers [loads $output]
+  set macros [lmap iterm $registers {expr {[[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]}}]
+  if {[llength $registers] == 0 || [llength $macros] > 0} {
+    continue
+  }
+  set parts [split_by_location $registers]
+  if {[llength $parts] == 1} {
+    continue
+  }
+  incr cloned_gates
+  lassign [centroid [lindex $parts 0]] x y
+  $gate setLocation [expr {round($x)}] [expr {round($y)}]
+  foreach part [lrange $parts 1 end] {
+    set clone [odb::dbInst_create $block [$gate getMaster] leaf_gate_clone_$clone_count]
+    incr clone_count
+    foreach pin {CLK ENA SE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$clone findITerm $pin] connect $net
+      }
+    }
+    set clone_output [new_net [$clone getName]_out]
+    [$clone findITerm GCLK] connect $clone_output
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $clone_output
+    }
+    lassign [centroid $part] x y
+    $clone setLocation [expr {round($x)}] [expr {round($y)}]
+    $clone setPlacementStatus PLACED
+    lappend leaf_gates $clone
+  }
+}
+puts "CTS: $cloned_gates leaf gates split by location into $clone_count more copies"
+
 # Root gates
 # The three branch gates sit together at the die centre, where the trunk ends.
 set die [$block getDieArea]

@@ -4,7 +4,14 @@ if {[info exists ::env(CLOCK_TREE_DATABASE)]} {
   set database $::env(CLOCK_TREE_DATABASE)
 }
 set parasitics [file rootname $database].spef
-foreach file [list $database $parasitics] {
+if {[info exists ::env(CLOCK_TREE_PARASITICS)]} {
+  set parasitics $::env(CLOCK_TREE_PARASITICS)
+}
+set files [list $database]
+if {$parasitics ni {placement extracted}} {
+  lappend files $parasitics
+}
+foreach file $files {
   if {![file readable $file]} {
     puts "CLOCK TREE: cannot read $file"
     puts "CLOCK TREE CHECK FAILED"
@@ -15,13 +22,28 @@ source $::env(RAMIE_ROOT)/flow/load.tcl
 
 # Parasitics and constraints
 # The parasitics go in ahead of the constraints, since the port budgets follow the annotated clock arrivals.
-read_spef -corner slow $parasitics
+# A database of an earlier stage is judged on the flow's placement estimate or on its own extraction.
+switch $parasitics {
+  placement {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+  extracted {
+    source $platform/setRC.tcl
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  }
+  default {
+    read_spef -corner slow $parasitics
+  }
+}
 set ::clock_tree_built 1
 read_sdc $::env(RAMIE_ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Limits in ps
+# The insertion limit holds both nominal and with sign-off's 5% late derate.
 set insertion_limit 350.0
 set skew_limit 80.0
 set gate_levels_limit 2
@@ -438,6 +460,9 @@ if {[dict exists $branches all]} {
   puts [format "CLOCK TREE: skew %.1f ps" $skew]
   if {$high > $insertion_limit} {
     lappend failures [format "insertion delay %.1f ps over %.0f ps" $high $insertion_limit]
+  }
+  if {[lindex $derated_ranked end] > $insertion_limit} {
+    lappend failures [format "derated insertion delay %.1f ps over %.0f ps" [lindex $derated_ranked end] $insertion_limit]
   }
   if {$skew > $skew_limit} {
     lappend failures [format "skew %.1f ps over %.0f ps" $skew $skew_limit]
