@@ -163,8 +163,7 @@ proc split_by_location {iterms} {
 set clone_count 0
 set cloned_gates 0
 foreach gate $leaf_gates {
-  set output [[$gate findITerm GCLK] getNet]
-  set registers [loads $output]
+  set registers [loads [[$gate findITerm GCLK] getNet]]
   set macros [lmap iterm $registers {expr {[[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]}}]
   if {[llength $registers] == 0 || [llength $macros] > 0} {
     continue
