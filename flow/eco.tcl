@@ -130,6 +130,40 @@ dict for {name pins} $late_pins {
   incr slew_count
 }
 
+# Tie cells one a load
+# repair_design leaves tie nets alone, and the reset synchronizers' inputs, on one tie net
+# with four other loads, reached 338 ps of slew against 320 ps in run 26 after routing.
+# Every load of a shared tie net beyond the first gets a tie cell of its own beside it.
+set shared_ties {}
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] > 1} {
+    lappend shared_ties [list $inst $loads]
+  }
+}
+set tie_nets {}
+set tie_count 0
+foreach entry $shared_ties {
+  lassign $entry inst loads
+  set net [[$inst getFirstOutput] getNet]
+  dict set tie_nets [$net getName] $net
+  foreach iterm [lrange $loads 1 end] {
+    set tie [odb::dbInst_create $block [$inst getMaster] tie_split_$tie_count]
+    set tie_net [odb::dbNet_create $block tie_split_${tie_count}_out]
+    [$tie getFirstOutput] connect $tie_net
+    $iterm disconnect
+    $iterm connect $tie_net
+    lassign [$iterm getAvgXY] found x y
+    $tie setLocation [expr {round($x)}] [expr {round($y)}]
+    $tie setPlacementStatus PLACED
+    incr tie_count
+  }
+}
+puts "ECO: [dict size $tie_nets] shared tie nets, $tie_count tie cells added"
+
 # Constraints again
 # The reference registers are chosen anew for the changed clocks. With both corners
 # loaded, the register nearest the mean at both is up to 9 ps off the slow corner's own
@@ -170,6 +204,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $tie_nets {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
