@@ -145,7 +145,7 @@ command, which is the project's sign-off.
 | `make ci` | the test command: bench, coverage and mutants, flow through placement, early sign-off, floorplan and scan check |
 | `make synth`, `make floorplan`, `make place` | one stage each, rerun only when the content of its inputs changes |
 | `make cts`, `make cts-repair`, `make route`, `make eco`, `make leakage`, `make final`, `make gds` | later stages, each rerun on content |
-| `make views` | hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and constraints |
+| `make views` | hand-off views: GDS, abstract LEF, late and early Liberty at SS and FF, netlist, SPEF and constraints |
 | `make signoff` | every stage from an empty build folder, the command in both modes, our own checks and the views |
 | `make signoff-release` | the command's release bars on the same build |
 | `signoff run signoff/ramie_ois.toml --only lock,design,bench` | the twelve bench runs on the RTL |
@@ -154,7 +154,7 @@ Our own checks cover what the command does not measure:
 
 | Check | Script | What it holds |
 |---|---|---|
-| `make clock-tree-check` | `scripts/clock_tree_check.tcl` | insertion delay and skew at every compute sink, SRAMs included, on the final database with its extracted parasitics at SS, with a stage table per branch |
+| `make clock-tree-check` | `scripts/clock_tree_check.tcl` | insertion delay (nominal and with the 5% late derate) and skew at every compute sink, SRAMs included, on the final database with its extracted parasitics at SS, with a stage table per branch; `CLOCK_TREE_DATABASE` and `CLOCK_TREE_PARASITICS` (`placement`, `extracted` or a SPEF) judge another stage's database |
 | `make cell-shares` | `scripts/cell_shares.tcl` | SLVT share of the cells and flops behind a clock gate |
 | `make ci-floorplan` | `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers, supply straps on M8 and M9 |
 | `make fourstate` | `scripts/fourstate.sh` | no control output unknown after reset, in Icarus |
@@ -162,7 +162,7 @@ Our own checks cover what the command does not measure:
 | `make power-ratios` | `scripts/power_ratios.sh` | standard-cell power at idle and 4K30 against 8K60 at SS (TT beside it), from gate-level activity over each bench run's marked steady-state window, with extracted parasitics and a breakdown by clock branch |
 | `make mutant-proofs` | `scripts/mutant_equivalence.py`, `scripts/handshake_proof.py` | mutants 96 and 97 proven equivalent by induction, 96 with the preparation handshake, which the second script proves the design keeps |
 | `make ir-groups` | `scripts/ir_groups.py` | static drop at each SRAM group's supply pins, from the ir check's files, at the corner of the limits |
-| `make views-check` | `scripts/check_views.py` | every port in the LEF on its edge and in both timing models, LEF size equal to the die, blockage and supply pins, and the models timed in a small parent against flat timing |
+| `make views-check` | `scripts/check_views.py` | every port in the LEF on its edge and in all four timing models, LEF size equal to the die, blockage and supply pins, and every port's setup and hold slack at SS and FF from the models in a small parent within 5 ps of flat timing and at most 2 ps better; `tests/cases/views_faster_arc.py` shows it failing on an arc 10 ps too fast |
 
 The design is flat, so there is no timing script across levels of a
 hierarchy. Databases and reports go to `build/`, which is never committed.
