@@ -8,11 +8,10 @@ SoC, joins its supplies and clocks, and times and tests it from the parent.
 The ports and their protocols are in the interface page, and the reasons
 behind the floorplan and the clocking are in the plan.
 
-Each figure names the run that measured it. Run 21 is the release build,
-``make signoff`` in a clean clone of commit 9c7512f. The pin map and the
-chain lengths were read on run 17's final database, and run 21's checks
-found the same counts (255 pins west and 107 east, 6,462 flops in 24
-chains).
+Each figure names the run that measured it. Run 27 is the release build:
+``make signoff`` in a clean clone of commit ddcb93a, restarted from the ECO
+stage on commit b092239. Its checks found 255 pins west and 107 east, and
+6,467 flops in 24 chains.
 
 Views
 -----
@@ -111,7 +110,7 @@ does not cross the block on M8.
 
 In sign-off the block's static drop is computed with every M9 strap held at
 the supply, as if the parent fed each strap along its length. It may be at most 2% of
-the supply on each rail and was 1.55% at SS in run 24 (9.75 mV, at the warp
+the supply on each rail and was 1.55% at SS in run 27 (9.74 mV, at the warp
 line's supply pins). The drop in the parent's grid up to the block's M9
 straps adds to it, so the parent's grid may take the SoC's static drop
 budget less the block's 2%.
@@ -136,18 +135,17 @@ the edge at the block's pin, with the constraints' driving cell on the pin:
 ===========  ======  =============  ============  ========  ========
 Clock        Corner  Earliest sink  Latest sink   Mean      Source
 ===========  ======  =============  ============  ========  ========
-``clk``      SS      274.8 ps       335.2 ps      301.2 ps  run 21
-``clk``      FF      160.1 ps       236.9 ps      203.8 ps  run 21
-``reg_clk``  SS      94.1 ps        171.6 ps      167.3 ps  run 21
-``reg_clk``  FF      54.4 ps        103.6 ps      99.4 ps   run 21
+``clk``      SS      261.0 ps       339.8 ps      295.7 ps  run 27
+``clk``      FF      161.9 ps       233.5 ps      199.2 ps  run 27
+``reg_clk``  SS      77.8 ps        142.6 ps      135.6 ps  run 27
+``reg_clk``  FF      40.7 ps        77.0 ps       72.9 ps   run 27
 ===========  ======  =============  ============  ========  ========
 
 These are late arrivals with the 5% on-chip variation derate, from ``make
-views-check``, over 6,381 compute sinks and 93 register-port sinks. The
+views-check``, over 6,386 compute sinks and 93 register-port sinks. The
 specification caps the compute clock's insertion delay at 350 ps and its
-skew at 80 ps at SS, which ``make clock-tree-check`` measures on nominal
-arrivals: 341.2 ps and 77.2 ps in run 24. The table above is still
-run 21's; run 24's views check read 277.2 to 358.2 ps at SS with the derate.
+skew at 80 ps at SS, which ``make clock-tree-check`` holds both on nominal
+arrivals (323.6 ps and 75.0 ps in run 27) and with the derate (339.8 ps).
 
 Streams
 -------
@@ -254,23 +252,23 @@ delays shrink by it, late for setup and early for hold.
 functional constraints whole, port drivers and loads included. It compares
 every port's setup and hold slack with flat timing of the final netlist and
 SPEF. A port passes when the parent reads it at most 5 ps worse and at most
-2 ps better than flat. A port that is timed on one side only fails. Run 24's
+2 ps better than flat. A port that is timed on one side only fails. Run 27's
 final database gives:
 
 ======  =====  =====  ================  ===============  ===============
 Corner  Check  Ports  Model less flat   Worst flat       Worst model
 ======  =====  =====  ================  ===============  ===============
-SS      setup  358    -0.3 to +0.0 ps   +10.7 ps         +10.5 ps
-SS      hold   356    -0.3 to +0.2 ps   +27.9 ps         +27.7 ps
-FF      setup  358    -0.4 to +0.2 ps   +176.9 ps        +177.1 ps
-FF      hold   356    -0.4 to +0.3 ps   +18.4 ps         +18.3 ps
+SS      setup  358    -0.2 to -0.0 ps   +5.4 ps          +5.4 ps
+SS      hold   356    -0.2 to +0.2 ps   +42.3 ps         +42.0 ps
+FF      setup  358    -0.4 to +0.2 ps   +165.6 ps        +165.8 ps
+FF      hold   356    -0.4 to +0.3 ps   +19.2 ps         +19.1 ps
 ======  =====  =====  ================  ===============  ===============
 
 The two clocks are not counted. ``scan_en`` and ``test_mode`` have no path
 in the functional mode, and the resets have no hold check. The worst ports
-are ``line_identity`` (setup at SS), ``line_start`` (hold at SS),
-``hall_valid`` (setup at FF) and ``reg_wdata[1]`` (hold at FF). The check was
-also run on a copy of the SS model with the latest clock-to-output of
+are ``gyro_valid`` (setup at SS and FF), ``line_start`` (hold at SS) and
+``reg_wdata[1]`` (hold at FF). The check was also run, on run 24's build,
+on a copy of the SS model with the latest clock-to-output of
 ``coord_data[12]`` made 10 ps faster
 (``tests/cases/views_faster_arc.py``). It failed on that port alone, which
 the parent read 9.8 ps better than flat.
@@ -284,21 +282,25 @@ bypassed, so the reset pins act directly, and ``scan_en`` opens every clock
 gate. In functional operation the parent holds ``test_mode`` and
 ``scan_en`` low.
 
-=======  ========  ===========  ===============================================
-Chains   Flops     Clock        Ports
-=======  ========  ===========  ===============================================
-0 to 22  277 each  ``clk``      ``scan_in[0]`` to ``scan_in[22]``,
-                                ``scan_out[0]`` to ``scan_out[22]``
-23       91        ``reg_clk``  ``scan_in[23]``, ``scan_out[23]``
-=======  ========  ===========  ===============================================
+The chains below are as the scan flush check (``make scan-flush``) traced
+them on run 27's final netlist:
 
-That is 6,462 flops, traced on run 17's final netlist. The longest chain
-takes 277 shift cycles. Every flop of a chain inverts the data that it
-passes on, because the kit's scan flop has only an inverted output. Both
-chain lengths are odd, so every chain returns its input inverted, and the
-patterns must allow for that. In the scan mode every port is budgeted at 40% of the 10 ns test
-period. The timing models do not cover this mode, so scan timing at the
-parent is taken flat as well.
+======================  ========  ===========  ========
+Chains                  Flops     Clock        Output
+======================  ========  ===========  ========
+2, 6, 11, 16, 20        278 each  ``clk``      true
+the rest of 0 to 22     277 each  ``clk``      inverted
+23                      91        ``reg_clk``  inverted
+======================  ========  ===========  ========
+
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. That is 6,467 flops,
+and the longest chain takes 278 shift cycles. Every flop of a chain
+inverts the data that it passes on, because the kit's scan flop has only an
+inverted output, so a chain of odd length returns its input inverted and
+one of even length returns it true; the patterns must allow for that. In
+the scan mode every port is budgeted at 40% of the 10 ns test period. The
+timing models do not cover this mode, so scan timing at the parent is
+taken flat as well.
 
 Power
 -----
@@ -310,16 +312,15 @@ steady state. The specification judges them at SS, with TT beside them.
 =====  ==================  ========  ========  ===================  =====
 Load   Bench run           SS        TT        Share of 8K60 at SS  Limit
 =====  ==================  ========  ========  ===================  =====
-8K60   ``test=workload``   5.37 mW   6.19 mW   100%
-idle   ``test=idle``       0.77 mW   0.36 mW   14.38%               15%
-4K30   ``test=rec4k30``    1.35 mW   1.12 mW   25.20%               35%
+8K60   ``test=workload``   6.00 mW   6.82 mW   100%
+idle   ``test=idle``       0.86 mW   0.39 mW   14.29%               15%
+4K30   ``test=rec4k30``    1.50 mW   1.22 mW   25.06%               35%
 =====  ==================  ========  ========  ===================  =====
 
-All six figures are from ``make power-ratios`` on run 24's final database,
-which is ``make signoff`` in a clean clone of commit 084050a. Both ratios
-meet their limits at SS. The seven SRAMs come on top: 3.78 mW at 8K60,
-0.91 mW at idle and 1.29 mW during 4K30 recording, by the
-kit's typical Liberty.
+All six figures are from ``make power-ratios`` on run 27's final database.
+Both ratios meet their limits at SS. The seven SRAMs come on top: 3.78 mW
+at 8K60, 0.91 mW at idle and 1.29 mW during 4K30 recording, by the kit's
+typical Liberty.
 
 Estimates
 ---------

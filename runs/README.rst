@@ -258,3 +258,33 @@ decided something is beside this table.
      - 71,267
      - 13,584
      - r24_closing.rst
+   * - 25
+     - tree stage with leaf gates split; the trial after it read a stale tree database and is void
+     - not used
+     - not used
+     - not used
+     - not used
+     - not used
+     - not used
+     - not used
+     - r25_residual_tail.rst
+   * - 26
+     - make signoff from a clean clone of ddcb93a; SIGNOFF FAIL on slew at two tie-net pins and record
+     - +4.8 (func, sign-off)
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 69,919
+     - not read
+     - r27_release.rst
+   * - 27
+     - run 26's build restarted from the ECO stage on b092239; SIGNOFF PASS once recorded
+     - +4.1 (func, sign-off)
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 69,993
+     - 13,661
+     - r27_release.rst
