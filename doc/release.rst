@@ -24,7 +24,8 @@ build run                  run 27: ``make signoff`` in a clean clone of
                            stages and every check after them
 sign-off command           SIGNOFF PASS, 28 checks, from the repository at
                            b092239 with the locked limits and ``--record``
-release bars               ``signoff run --release`` on the build, not finished when this page was written
+release bars               SIGNOFF PASS, 29 checks, ``signoff run --release``
+                           on the build from the same worktree
 our own checks             clock tree, cell shares, floorplan, four-state,
                            scan flush, power ratios, IR groups and views
                            all pass

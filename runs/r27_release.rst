@@ -24,7 +24,8 @@ the command's run and every check of ours ran as in ``make signoff``.
 Inside it the command failed only ``record``, on the excepted endpoints.
 Judged again from a worktree at b092239 with ``--record``, which compared
 the locked limits and wrote ``runs/signoff.csv``, it gave SIGNOFF PASS (28 checks passed).
-``signoff run --release`` on the same build had not finished when this record was written.
+``signoff run --release`` on the same build gave SIGNOFF PASS (29 checks
+passed).
 
 Figures
 -------

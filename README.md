@@ -26,7 +26,7 @@ the same build was restarted from the ECO stage on commit b092239 and
 judged again with the command and with every check of ours. Judged with
 `--record` from the repository at b092239, with the locked limits
 compared, the command gave SIGNOFF PASS (`runs/excerpts/r27_signoff.txt`),
-and `signoff run --release` on that build is recorded in `doc/release.rst`. Setup at SS
+and `signoff run --release` on that build gave SIGNOFF PASS (29 checks). Setup at SS
 0.63 V 100 C, hold at every corner, extracted parasitics. The commits after
 b092239 change no stage of the flow.
 
