@@ -29,8 +29,8 @@ RTL := $(shell jq -r '.files[]' design.json)
 SYNTH_INPUTS := design.json $(RTL) flow/config.mk flow/synth.tcl flow/clock_gate.v
 FLOORPLAN_INPUTS := flow/load.tcl flow/floorplan.tcl flow/scan.tcl
 PDN_INPUTS := flow/load.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/load.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc
-CTS_INPUTS := flow/load.tcl flow/cts.tcl constraints/func.sdc
+PLACE_INPUTS := flow/load.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl constraints/func.sdc
+CTS_INPUTS := flow/load.tcl flow/cts.tcl flow/scan.tcl constraints/func.sdc
 CTS_REPAIR_INPUTS := flow/load.tcl flow/cts_repair.tcl constraints/func.sdc
 ROUTE_INPUTS := flow/load.tcl flow/route.tcl constraints/func.sdc
 ECO_INPUTS := flow/load.tcl flow/eco.tcl constraints/func.sdc
@@ -95,42 +95,74 @@ $(FLOW)/6_gds.stamp: $(FLOW)/6_final.stamp FORCE
 	$(call stamp,$(FLOW)/6_final.stamp $(GDS_INPUTS))
 
 # Stages
+# Each stage removes what it writes before its tool starts, and fails if the tool leaves
+# any of it unwritten, so that an older database never stands in for a new one.
+define fresh
+	@rm -f $(1)
+endef
+
+define written
+	@for file in $(1); do [[ -s $$file ]] || { echo "stage failed: $$file was not written"; exit 1; }; done
+endef
+
 $(FLOW)/1_synth.odb: $(FLOW)/1_synth.stamp
+	$(call fresh,$@ $(FLOW)/1_synth.v)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW)/1_synth.v
 	cp $(ORFS_RESULTS)/1_synth.odb $@
+	$(call written,$@ $(FLOW)/1_synth.v)
 
 $(FLOW)/2_1_floorplan.odb: $(FLOW)/2_1_floorplan.stamp $(FLOW)/1_synth.odb
+	$(call fresh,$@)
 	$(OPENROAD) -log $(FLOW)/2_1_floorplan.log flow/floorplan.tcl
+	$(call written,$@)
 
 $(FLOW)/2_2_pdn.odb: $(FLOW)/2_2_pdn.stamp $(FLOW)/2_1_floorplan.odb
+	$(call fresh,$@)
 	$(OPENROAD) -log $(FLOW)/2_2_pdn.log flow/pdn.tcl
+	$(call written,$@)
 
 $(FLOW)/3_place.odb: $(FLOW)/3_place.stamp $(FLOW)/2_2_pdn.odb
+	$(call fresh,$@)
 	$(OPENROAD) -log $(FLOW)/3_place.log flow/place.tcl
+	$(call written,$@)
 
 $(FLOW)/4_cts.odb: $(FLOW)/4_cts.stamp $(FLOW)/3_place.odb
+	$(call fresh,$@)
 	$(OPENROAD) -log $(FLOW)/4_cts.log flow/cts.tcl
+	$(call written,$@)
 
 $(FLOW)/4_2_cts_repair.odb: $(FLOW)/4_2_cts_repair.stamp $(FLOW)/4_cts.odb
+	$(call fresh,$@)
 	$(OPENROAD) -log $(FLOW)/4_2_cts_repair.log flow/cts_repair.tcl
+	$(call written,$@)
 
 $(FLOW)/5_route.odb: $(FLOW)/5_route.stamp $(FLOW)/4_2_cts_repair.odb
+	$(call fresh,$@)
 	$(OPENROAD) -log $(FLOW)/5_route.log flow/route.tcl
+	$(call written,$@)
 
 $(FLOW)/5_3_eco.odb: $(FLOW)/5_3_eco.stamp $(FLOW)/5_route.odb
+	$(call fresh,$@)
 	$(OPENROAD) -log $(FLOW)/5_3_eco.log flow/eco.tcl
+	$(call written,$@)
 
 $(FLOW)/5_4_leakage.odb: $(FLOW)/5_4_leakage.stamp $(FLOW)/5_3_eco.odb
+	$(call fresh,$@)
 	$(OPENROAD) -log $(FLOW)/5_4_leakage.log flow/leakage.tcl
+	$(call written,$@)
 
 # The DEF, netlist and SPEF are written by the same run.
 $(FLOW)/6_final.odb: $(FLOW)/6_final.stamp $(FLOW)/5_4_leakage.odb
+	$(call fresh,$(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef)
 	$(OPENROAD) -log $(FLOW)/6_final.log flow/final.tcl
+	$(call written,$(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef)
 
 $(FLOW)/6_final.gds: $(FLOW)/6_gds.stamp $(FLOW)/6_final.odb
+	$(call fresh,$@)
 	klayout -zz -r flow/gds.py > $(FLOW)/6_gds.log 2>&1 || { tail -20 $(FLOW)/6_gds.log; exit 1; }
+	$(call written,$@)
 	tail -3 $(FLOW)/6_gds.log
 
 # Hand-off views
@@ -143,10 +175,14 @@ views: $(FLOW)/views/ramie_ois_SS.lib $(FLOW)/views/ramie_ois_SS_early.lib $(FLO
 
 # Each session writes its corner's late and early model.
 $(FLOW)/views/ramie_ois_SS.lib $(FLOW)/views/ramie_ois_SS_early.lib &: $(FLOW)/6_final.odb flow/views.tcl scripts/timing_model.tcl constraints/func.sdc
+	$(call fresh,$(FLOW)/views/ramie_ois_SS.lib $(FLOW)/views/ramie_ois_SS_early.lib $(FLOW)/views/ramie_ois.lef $(FLOW)/views/ramie_ois_func.sdc)
 	RAMIE_CORNER=slow $(OPENROAD) -log $(FLOW)/views_slow.log flow/views.tcl
+	$(call written,$(FLOW)/views/ramie_ois_SS.lib $(FLOW)/views/ramie_ois_SS_early.lib $(FLOW)/views/ramie_ois.lef $(FLOW)/views/ramie_ois_func.sdc)
 
 $(FLOW)/views/ramie_ois_FF.lib $(FLOW)/views/ramie_ois_FF_early.lib &: $(FLOW)/6_final.odb flow/views.tcl scripts/timing_model.tcl constraints/func.sdc
+	$(call fresh,$(FLOW)/views/ramie_ois_FF.lib $(FLOW)/views/ramie_ois_FF_early.lib)
 	RAMIE_CORNER=fast $(OPENROAD) -log $(FLOW)/views_fast.log flow/views.tcl
+	$(call written,$(FLOW)/views/ramie_ois_FF.lib $(FLOW)/views/ramie_ois_FF_early.lib)
 
 # Hand-off views against the netlist, the final database and flat timing
 views-check: views
