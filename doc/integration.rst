@@ -322,6 +322,59 @@ Both ratios meet their limits at SS. The seven SRAMs come on top: 3.78 mW
 at 8K60, 0.91 mW at idle and 1.29 mW during 4K30 recording, by the kit's
 typical Liberty.
 
+Spare cells
+-----------
+
+The layout holds groups of spare cells for metal-only changes. The
+placement stage puts one group at each point of a regular grid over the
+core, right after global placement (``flow/spares.tcl``), and leaves out the
+points that fall on an SRAM or within the 2 um around it where the rows
+stop. Every input of a group, the flop's clock included, is tied to the
+group's own tie-low cell, and every output is left open. A change takes the
+cells it needs from the nearest group and reconnects them in metal only.
+
+==========  ========================  =========
+Kind        Cell                      Per group
+==========  ========================  =========
+NAND2       ``NAND2x1_ASAP7_75t_R``   1
+NOR2        ``NOR2x1_ASAP7_75t_R``    1
+inverter    ``INVx1_ASAP7_75t_R``     2
+AOI21       ``AOI21x1_ASAP7_75t_R``   1
+OAI21       ``OAI21x1_ASAP7_75t_R``   1
+AOI22       ``AOI22x1_ASAP7_75t_R``   1
+OAI22       ``OAI22x1_ASAP7_75t_R``   1
+XOR2        ``XOR2x2_ASAP7_75t_R``    1
+buffer      ``BUFx2_ASAP7_75t_R``     1
+flop        ``DFFHQNx1_ASAP7_75t_R``  1
+tie-low     ``TIELOx1_ASAP7_75t_R``   1
+==========  ========================  =========
+
+Each kind is the narrowest RVT cell of its function that the flow may use,
+which for the XOR2 is the x2 cell. The kit has no MUX2, so a 2:1 mux is made
+from the AOI22 and the two inverters. The group at grid column C and row R,
+both counted from 0 at the south-west corner of the core, holds the cells
+``spare_C_R_nand2``, ``spare_C_R_nor2``, ``spare_C_R_inv_a``,
+``spare_C_R_inv_b``, ``spare_C_R_aoi21``, ``spare_C_R_oai21``,
+``spare_C_R_aoi22``, ``spare_C_R_oai22``, ``spare_C_R_xor2``,
+``spare_C_R_buf`` and ``spare_C_R_flop``, the tie cell ``spare_C_R_tie``
+and the tie net ``spare_C_R_low``.
+
+The set is sized to 1% of the logic cells, spares and ties together. In the
+placement of the current flow, 62,481 logic cells gave 50 groups of 12, that
+is 600 cells (0.96%), of which 550 are spares. The grid has 11 columns and 7
+rows at a pitch of 17.19 by 18.01 um, and 50 of its 77 points are clear of
+the SRAMs. That gives 11 spares in each clear grid cell of 310 um2, or 3.6
+spares per 100 um2 there and 2.3 per 100 um2 over the whole core.
+Legalization moved no spare more than 0.81 um from its grid position.
+
+The spare gates and the tie cells are dont_touch, so that repair neither
+resizes nor removes them. The spare flops are not, because the clock tree
+builder stops on a dont_touch register. Their clock pins are tied low, so
+the timer reports them as unclocked registers, and our clock tree check
+leaves out every flop whose clock is still on a spare tie net. The spares
+count as cells in the SLVT share, and the spare flops as flops that no
+clock gate drives.
+
 Estimates
 ---------
 

@@ -140,6 +140,10 @@ foreach inst [$block getInsts] {
   set output [$inst getFirstOutput]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
   set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  # A spare group shares its tie by design, and only a metal change rewires it.
+  if {[lsearch -not -glob [lmap iterm $loads {[$iterm getInst] getName}] spare_*] < 0} {
+    continue
+  }
   if {[llength $loads] > 1} {
     lappend shared_ties [list $inst $loads]
   }
@@ -176,7 +180,12 @@ read_parasitics
 # Repair
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 12 -verbose
-repair_timing -hold -hold_margin 8 -verbose
+# Hold gets the delay cells as in the repair after the tree. Its margin of 2 ps is left
+# for the reroute of the changed nets, which comes after the repair.
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 2 -verbose
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 

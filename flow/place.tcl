@@ -38,6 +38,9 @@ write_db $flow/3_1_place_skip_io.odb
 global_placement -timing_driven -density $density -timing_driven_net_reweight_overflow 30
 write_db $flow/3_2_place_global.odb
 
+# Spare cells
+source $::env(RAMIE_ROOT)/flow/spares.tcl
+
 # Electrical repair
 estimate_parasitics -placement
 buffer_ports

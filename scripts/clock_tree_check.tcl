@@ -59,6 +59,11 @@ set branch_budget 180.0
 set register_pins {}
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
+  # A spare flop's clock stays on its group's tie net until a metal change puts it to use.
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [string match spare_*_low [$net getName]]} {
+    continue
+  }
   dict set register_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
 }
 set sram_pins {}
