@@ -9,6 +9,7 @@ if {[info exists ::env(CTS_OUTPUT)]} {
   set output $::env(CTS_OUTPUT)
 }
 source $::env(RAMIE_ROOT)/flow/load.tcl
+source $::env(RAMIE_ROOT)/flow/scan.tcl
 read_sdc $::env(RAMIE_ROOT)/constraints/func.sdc
 
 # Scan enable and test mode stay free as in placement, so the root and leaf gates
@@ -555,6 +556,108 @@ foreach inst $register_buffers {
 }
 puts "CTS: [llength $register_buffers] ungated register tree buffers as BUFx12_ASAP7_75t_L"
 
+# Timing of the tree
+proc update_timing {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+proc latest_sink {} {
+  set latest 0.0
+  foreach pin [all_registers -clock_pins] {
+    set time [arrival $pin]
+    if {$time ne "" && $time > $latest} {
+      set latest $time
+    }
+  }
+  return $latest
+}
+
+# Tree buffers sized to their load
+# The builder takes BUFx24 for most tree nets, each gated net's root among them, though at
+# the 10 to 30 fF of a leaf a BUFx12f is as fast for 40% of the energy a cycle. Each tree
+# buffer, leaves first, takes the smallest cell of its flavour that keeps the registers
+# below it within 10 ps of the latest sink (or no later than they were) and the slew at its
+# loads within 40 ps at SS (or no worse than it was). Early leaves then need less padding.
+set size_order {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set slew_bound 40.0
+
+proc worst_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [loads [[$inst getFirstOutput] getNet]] {
+    set slew [get_property [sta_pin $iterm] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+# A swapped cell's nets lose their estimated wires until they are estimated again, and
+# the timer then reads them as bare pin loads, 6 ps early on a leaf.
+proc resize {inst master} {
+  $inst swapMaster $master
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      set timed [sta::find_net [$net getName]]
+      if {$timed eq "NULL" || $timed eq ""} {
+        error "CTS: net [$net getName] not found by the timer"
+      }
+      est::estimate_parasitic_net $timed
+    }
+  }
+  sta::find_timing_cmd 0
+}
+
+update_timing
+set latest_before [latest_sink]
+set sizing_start [clock seconds]
+set sizing {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    lappend sizing [list [llength [tree_buffers_below [[$inst getFirstOutput] getNet] 0]] [$inst getName] $inst]
+  }
+}
+set resized {}
+foreach entry [lsort -integer -index 0 [lsort -index 1 $sizing]] {
+  set inst [lindex $entry 2]
+  set original [$inst getMaster]
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(SL|L|R)$} [$original getName] -> size flavour]} {
+    continue
+  }
+  set position [lsearch -exact $size_order $size]
+  set time [latest_below [$inst findITerm A]]
+  if {$position <= 0 || $time eq ""} {
+    continue
+  }
+  set time_limit [expr {max($time, $latest_before - 10.0)}]
+  set slew_limit [expr {max($slew_bound, [worst_load_slew $inst])}]
+  # Bisection over the sizes below the present one, which always fits
+  set low 0
+  set high $position
+  while {$low < $high} {
+    set middle [expr {($low + $high) / 2}]
+    resize $inst [master [lindex $size_order $middle]_ASAP7_75t_$flavour]
+    set new_time [latest_below [$inst findITerm A]]
+    if {$new_time ne "" && $new_time <= $time_limit && [worst_load_slew $inst] <= $slew_limit} {
+      set high $middle
+    } else {
+      set low [expr {$middle + 1}]
+    }
+  }
+  set chosen [master [lindex $size_order $high]_ASAP7_75t_$flavour]
+  if {$chosen ne [$inst getMaster]} {
+    resize $inst $chosen
+  }
+  if {$chosen ne $original} {
+    dict incr resized "[$original getName] to [$chosen getName]"
+  }
+}
+update_timing
+dict for {change count} $resized {
+  puts "CTS: sized $count $change"
+}
+puts [format "CTS: latest sink %.1f ps before sizing, %.1f ps after, %d s" $latest_before [latest_sink] [expr {[clock seconds] - $sizing_start}]]
+
 # Balancing window
 # Early groups are padded toward 30 ps short of the latest sink, never up to the latest.
 # Padding every group to the latest branch and leaves to their 90th percentile (run 17)
@@ -598,11 +701,6 @@ proc delay_gate {inst count} {
     incr ::delay_count
   }
   return $count
-}
-
-proc update_timing {} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
 }
 
 # The ungated registers of the always-on branch hang on the trunk through their own feed,
@@ -734,17 +832,6 @@ proc leaf_times {} {
   return $times
 }
 
-proc latest_sink {} {
-  set latest 0.0
-  foreach pin [all_registers -clock_pins] {
-    set time [arrival $pin]
-    if {$time ne "" && $time > $latest} {
-      set latest $time
-    }
-  }
-  return $latest
-}
-
 # Registers on a tree buffer that also drives other buffers get a buffer of their own,
 # which then counts as a leaf.
 set split_count 0
@@ -810,6 +897,214 @@ puts [format "CTS: single registers, latest sink %.1f ps, %d delay buffers" $lat
 
 update_timing
 puts [format "CTS: latest sink %.1f ps" [latest_sink]]
+
+# Scan chains by leaf clock
+# The chains were stitched by location before the tree, so neighbours in a chain hang on
+# different leaf nets, and in run 28 two thirds of the 4,648 hold buffers sat on shift
+# paths into a later leaf. Each leaf net's flops now go whole to the chain that held most
+# of them, and follow each other there, leaf nets in the order of their centroids along
+# the chain's run east and back west. Only the links between leaf nets can still need
+# hold buffers. A synchronizer's stages stay together, as stitched.
+proc chain_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list flop $iterm]
+    } elseif {[string match BUF* $master] && ![string match clk* [$inst getName]]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        foreach entry [chain_loads $output] {
+          lappend found [list {*}$entry $inst]
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port $bterm]
+    }
+  }
+  return $found
+}
+
+proc link_length {first second} {
+  lassign [$first getLocation] x0 y0
+  lassign [$second getLocation] x1 y1
+  expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
+proc leaf_of {inst} {
+  [[$inst findITerm CLK] getNet] getName
+}
+
+# Chains as stitched, from each scan input to its scan output
+set chains {}
+set chain_buffers {}
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while 1 {
+    set found [chain_loads $net]
+    set flop_entries [lsearch -all -inline -index 0 $found flop]
+    set port_entries [lsearch -all -inline -index 0 $found port]
+    foreach entry $found {
+      lappend chain_buffers {*}[lrange $entry 2 end]
+    }
+    if {[llength $flop_entries] == 1 && [llength $port_entries] == 0} {
+      set inst [[lindex $flop_entries 0 1] getInst]
+      if {[llength $flops] == 0} {
+        set head [[$inst findITerm SI] getNet]
+      }
+      lappend flops $inst
+      set net [[$inst findITerm QN] getNet]
+    } elseif {[llength $flop_entries] == 0 && [llength $port_entries] == 1 && [llength $flops] > 0} {
+      set entry [lindex $port_entries 0]
+      set tail [expr {[llength $entry] > 2 ? [[lindex $entry end] findITerm A] : [lindex $entry 1]}]
+      break
+    } else {
+      error "CTS: scan chain $chain forks or breaks after [llength $flops] flops"
+    }
+  }
+  lappend chains [list $head $tail $flops]
+}
+set chain_count [llength $chains]
+
+# Each leaf net to the chain that holds most of its flops
+set votes {}
+set index 0
+foreach entry $chains {
+  foreach inst [lindex $entry 2] {
+    dict incr votes "[leaf_of $inst] $index"
+  }
+  incr index
+}
+set home {}
+dict for {key count} $votes {
+  lassign $key leaf index
+  if {![dict exists $home $leaf] || $count > [lindex [dict get $home $leaf] 1]
+      || ($count == [lindex [dict get $home $leaf] 1] && $index < [lindex [dict get $home $leaf] 0])} {
+    dict set home $leaf [list $index $count]
+  }
+}
+
+# Segments to their new chains
+set members {}
+set flop_count 0
+foreach entry $chains {
+  set segment {}
+  foreach inst [concat [lindex $entry 2] {{}}] {
+    if {[llength $segment] > 0 && ($inst eq "" || [follower [lindex $segment end]] ne $inst)} {
+      dict lappend members [lindex [dict get $home [leaf_of [lindex $segment 0]]] 0] $segment
+      set segment {}
+    }
+    if {$inst ne ""} {
+      lappend segment $inst
+      incr flop_count
+    }
+  }
+}
+
+set links_before 0
+set links_after 0
+set length_before 0
+set length_after 0
+set placed 0
+for {set index 0} {$index < $chain_count} {incr index} {
+  lassign [lindex $chains $index] head tail flops
+  if {![dict exists $members $index]} {
+    error "CTS: scan chain $index keeps no leaf net"
+  }
+  set segments [dict get $members $index]
+
+  # Runs east and west, split at the chain's median row
+  set ys [lsort -integer [lmap segment $segments {lindex [[lindex $segment 0] getLocation] 1}]]
+  set middle [lindex $ys [expr {[llength $ys] / 2}]]
+  set ordered {}
+  foreach run {east west} {
+    set groups {}
+    foreach segment $segments {
+      lassign [[lindex $segment 0] getLocation] x y
+      if {($run eq "east") == ($y < $middle)} {
+        dict lappend groups [leaf_of [lindex $segment 0]] [list $x $segment]
+      }
+    }
+    set keyed {}
+    dict for {leaf group} $groups {
+      set sum 0.0
+      foreach member $group {
+        set sum [expr {$sum + [lindex $member 0]}]
+      }
+      lappend keyed [list [expr {$sum / [llength $group]}] $leaf $group]
+    }
+    set direction [expr {$run eq "east" ? "-increasing" : "-decreasing"}]
+    foreach group [lsort -real $direction -index 0 [lsort -index 1 $keyed]] {
+      foreach member [lsort -integer $direction -index 0 [lindex $group 2]] {
+        lappend ordered {*}[lindex $member 1]
+      }
+    }
+  }
+  if {[llength $ordered] > $scan_chain_limit} {
+    error "CTS: scan chain $index would hold [llength $ordered] flops"
+  }
+  incr placed [llength $ordered]
+
+  foreach list [list $flops $ordered] name {before after} {
+    for {set i 1} {$i < [llength $list]} {incr i} {
+      set previous [lindex $list [expr {$i - 1}]]
+      set current [lindex $list $i]
+      incr length_$name [link_length $previous $current]
+      if {[leaf_of $previous] ne [leaf_of $current]} {
+        incr links_$name
+      }
+    }
+  }
+
+  # Each scan input to its new predecessor's output
+  set previous $head
+  foreach inst $ordered {
+    set input [$inst findITerm SI]
+    $input disconnect
+    $input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $tail disconnect
+  $tail connect $previous
+  puts "CTS: scan chain $index has [llength $ordered] flops, [llength $flops] before"
+}
+if {$placed != $flop_count} {
+  error "CTS: the scan chains hold $placed of $flop_count flops after reordering"
+}
+
+# Buffers that served only an old link
+set removed 0
+set pending [lsort -unique $chain_buffers]
+while {[llength $pending] > 0} {
+  set next {}
+  foreach inst $pending {
+    set output [[$inst getFirstOutput] getNet]
+    if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [lsearch -exact $pending [$iterm getInst]] < 0} {
+        lappend next [$iterm getInst]
+      }
+    }
+  }
+  set pending [lmap inst $next {expr {[string match BUF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+}
+set micron_length [expr {1.0 / $micron}]
+puts [format "CTS: %d scan chains, links between leaf nets %d before and %d after, link length %.0f um before and %.0f um after, %d buffers removed" \
+  $chain_count $links_before $links_after [expr {$length_before * $micron_length}] [expr {$length_after * $micron_length}] $removed]
 
 detailed_placement
 check_placement -verbose
