@@ -39,7 +39,7 @@ FINAL_INPUTS := flow/load.tcl flow/final.tcl constraints/func.sdc
 GDS_INPUTS := flow/gds.py
 
 .PHONY: synth floorplan place cts cts-repair route eco leakage final gds views clock-tree-check signoff signoff-run signoff-release
-.PHONY: ci ci-bench ci-early ci-floorplan fourstate scan-flush power-ratios ir-groups cell-shares views-check mutant-proofs picture clean FORCE
+.PHONY: ci ci-bench ci-early ci-floorplan fourstate scan-flush power-ratios ir-groups cell-shares hold-buffers views-check mutant-proofs picture clean FORCE
 
 synth: $(FLOW)/1_synth.odb
 floorplan: $(FLOW)/2_2_pdn.odb
@@ -196,12 +196,19 @@ clock-tree-check: $(FLOW)/6_final.odb
 cell-shares: $(FLOW)/6_final.odb
 	$(OPENROAD) -log $(FLOW)/cell_shares.log scripts/cell_shares.tcl
 
+# Hold buffers by endpoint class, with the clock arrivals behind each class
+# Another stage's database can be named, e.g. HOLD_BUFFERS_DATABASE=$(FLOW)/4_2_cts_repair.odb
+# with HOLD_BUFFERS_PARASITICS=placement, since only the final database has its SPEF.
+HOLD_BUFFERS_DATABASE ?= $(FLOW)/6_final.odb
+hold-buffers: $(HOLD_BUFFERS_DATABASE)
+	HOLD_BUFFERS_DATABASE=$(HOLD_BUFFERS_DATABASE) $(OPENROAD) -log $(FLOW)/hold_buffers.log scripts/hold_buffers.tcl
+
 # Sign-off
 # Every stage is rebuilt from a clean build folder, and the project's own checks run
 # even when the command fails (make -k), so one run shows every failure.
 signoff:
 	rm -rf $(FLOW) build/signoff-full
-	$(MAKE) -k signoff-run clock-tree-check cell-shares ci-floorplan fourstate scan-flush power-ratios ir-groups views views-check
+	$(MAKE) -k signoff-run clock-tree-check cell-shares hold-buffers ci-floorplan fourstate scan-flush power-ratios ir-groups views views-check
 
 # The release bars on the same build: nothing may be open
 signoff-release: $(FLOW)/6_final.odb $(FLOW)/6_final.gds

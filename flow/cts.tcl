@@ -4,9 +4,9 @@ set database $flow/3_place.odb
 if {[info exists ::env(CTS_INPUT)]} {
   set database $::env(CTS_INPUT)
 }
-set output $flow/4_cts.odb
+set output_database $flow/4_cts.odb
 if {[info exists ::env(CTS_OUTPUT)]} {
-  set output $::env(CTS_OUTPUT)
+  set output_database $::env(CTS_OUTPUT)
 }
 source $::env(RAMIE_ROOT)/flow/load.tcl
 source $::env(RAMIE_ROOT)/flow/scan.tcl
@@ -22,7 +22,7 @@ set_wire_rc -clock -layer M5
 set_thread_count $::env(RAMIE_THREADS)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set reports [file dirname $output]/reports
+set reports [file dirname $output_database]/reports
 file mkdir $reports
 
 proc master {name} {
@@ -576,10 +576,14 @@ proc latest_sink {} {
 # Tree buffers sized to their load
 # The builder takes BUFx24 for most tree nets, each gated net's root among them, though at
 # the 10 to 30 fF of a leaf a BUFx12f is as fast for 40% of the energy a cycle. Each tree
-# buffer, leaves first, takes the smallest cell of its flavour that keeps the registers
+# buffer, leaves first, each register feed and the always-on taps take the first cell of the
+# list below, no larger and of no lower threshold than its own, that keeps the registers
 # below it within 10 ps of the latest sink (or no later than they were) and the slew at its
-# loads within 40 ps at SS (or no worse than it was). Early leaves then need less padding.
+# loads within 40 ps at SS (or no worse than it was). RVT comes first, since most of the
+# tree is off at idle, where its leakage counts, and RVT leaks a seventh of LVT. Early
+# branches are then slowed by their own buffers, and need less padding.
 set size_order {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set flavour_order {R L SL}
 set slew_bound 40.0
 
 proc worst_load_slew {inst} {
@@ -613,7 +617,7 @@ set latest_before [latest_sink]
 set sizing_start [clock seconds]
 set sizing {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]]} {
+  if {[regexp {^(clkbuf_|clock_registers_|clock_always_on$|clock_west$)} [$inst getName]]} {
     lappend sizing [list [llength [tree_buffers_below [[$inst getFirstOutput] getNet] 0]] [$inst getName] $inst]
   }
 }
@@ -624,19 +628,27 @@ foreach entry [lsort -integer -index 0 [lsort -index 1 $sizing]] {
   if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(SL|L|R)$} [$original getName] -> size flavour]} {
     continue
   }
-  set position [lsearch -exact $size_order $size]
+  set largest [lsearch -exact $size_order $size]
+  set highest [lsearch -exact $flavour_order $flavour]
+  set candidates {}
+  foreach candidate_flavour [lrange $flavour_order 0 $highest] {
+    foreach candidate_size [lrange $size_order 0 $largest] {
+      lappend candidates [master ${candidate_size}_ASAP7_75t_$candidate_flavour]
+    }
+  }
+  set position [expr {[llength $candidates] - 1}]
   set time [latest_below [$inst findITerm A]]
   if {$position <= 0 || $time eq ""} {
     continue
   }
   set time_limit [expr {max($time, $latest_before - 10.0)}]
   set slew_limit [expr {max($slew_bound, [worst_load_slew $inst])}]
-  # Bisection over the sizes below the present one, which always fits
+  # Bisection over the list up to the present cell, which always fits
   set low 0
   set high $position
   while {$low < $high} {
     set middle [expr {($low + $high) / 2}]
-    resize $inst [master [lindex $size_order $middle]_ASAP7_75t_$flavour]
+    resize $inst [lindex $candidates $middle]
     set new_time [latest_below [$inst findITerm A]]
     if {$new_time ne "" && $new_time <= $time_limit && [worst_load_slew $inst] <= $slew_limit} {
       set high $middle
@@ -644,7 +656,7 @@ foreach entry [lsort -integer -index 0 [lsort -index 1 $sizing]] {
       set low [expr {$middle + 1}]
     }
   }
-  set chosen [master [lindex $size_order $high]_ASAP7_75t_$flavour]
+  set chosen [lindex $candidates $high]
   if {$chosen ne [$inst getMaster]} {
     resize $inst $chosen
   }
@@ -1086,13 +1098,13 @@ set pending [lsort -unique $chain_buffers]
 while {[llength $pending] > 0} {
   set next {}
   foreach inst $pending {
-    set output [[$inst getFirstOutput] getNet]
-    if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} {
+    set buffer_output [[$inst getFirstOutput] getNet]
+    if {[llength [$buffer_output getITerms]] > 1 || [llength [$buffer_output getBTerms]] > 0} {
       continue
     }
     set input [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    odb::dbNet_destroy $buffer_output
     incr removed
     foreach iterm [$input getITerms] {
       if {[$iterm isOutputSignal] && [lsearch -exact $pending [$iterm getInst]] < 0} {
@@ -1115,7 +1127,7 @@ read_sdc $::env(RAMIE_ROOT)/constraints/func.sdc
 free_test_ports
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-write_db $output
+write_db $output_database
 
 # Reports
 proc report_to {name script} {

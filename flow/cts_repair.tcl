@@ -28,13 +28,16 @@ report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin 0 -verbose
 
 # Hold at both corners
-# The SRAM inputs need 50 ps of hold, 55 with the macro derate, against cells that the
-# placement estimate times a few ps faster than extraction does. A 15 ps margin keeps
-# those inputs and the scan shift paths clear after routing.
-# The first call stops with RSZ-0064 while the SRAM inputs, which need a chain of about
-# ten buffers each, are still short. A second call from the new netlist completes them.
-repair_timing -hold -hold_margin 15 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+# Hold is repaired to what sign-off asks and no further, and the ECO stage takes up what
+# extraction then finds. The kit's delay cells are barred with the other xp cells, but
+# for hold one HB4xp67 (48 ps at FF) serves where BUFx2 took three, so they are freed
+# for this step only. The first call can stop with RSZ-0064 while the SRAM inputs are
+# still short, and a second call from the new netlist completes them.
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 0 -verbose
+repair_timing -hold -hold_margin 0 -verbose
+set_dont_use $delay_cells
 
 # Setup again
 # The hold buffers cost a few ps on some setup paths.

@@ -260,14 +260,29 @@ report_to 5_4_leakage_power_before.txt { report_power -corner slow }
 puts "Leakage: before, [worst_slacks], $slew_before slew and $capacitance_before capacitance violations"
 
 # Endpoints under the margins
-# Setup keeps the ECO's 12 ps and hold 8 ps, checked at both corners. An endpoint that is
-# under its margin already may not get any worse.
+# Paths from and to the ports keep the ECO's 12 ps of setup, since their budgets count
+# from a reference register up to 9 ps off the slow corner's own mean. Paths between
+# registers keep 6 ps, which covers the few ps between this extraction and sign-off's.
+# Hold keeps the ECO's 2 ps. Both corners are checked, and an endpoint that is under its
+# margin already may not get any worse.
 set setup_margin 12.0
-set hold_margin 8.0
+set register_margin 6.0
+set hold_margin 2.0
 
-proc short_ends {delay margin} {
+# Each check: a name, the path delay, the margin and the paths it covers
+set checks [list \
+  registers max $register_margin {} \
+  inputs max $setup_margin [list -from [all_inputs -no_clocks]] \
+  outputs max $setup_margin [list -to [all_outputs]] \
+  hold min $hold_margin {}]
+
+proc short_paths {delay margin scope} {
+  find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 {*}$scope
+}
+
+proc short_ends {delay margin scope} {
   set ends {}
-  foreach end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+  foreach end [short_paths $delay $margin $scope] {
     set pin [get_full_name [get_property $end endpoint]]
     set slack [get_property $end slack]
     if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
@@ -277,8 +292,11 @@ proc short_ends {delay margin} {
   return $ends
 }
 
-set floors [dict create max [short_ends max $setup_margin] min [short_ends min $hold_margin]]
-puts "Leakage: [dict size [dict get $floors max]] setup and [dict size [dict get $floors min]] hold endpoints under the margins"
+set floors {}
+foreach {check delay margin scope} $checks {
+  dict set floors $check [short_ends $delay $margin $scope]
+  puts "Leakage: [dict size [dict get $floors $check]] $check endpoints under $margin ps"
+}
 
 # Each endpoint that ends under its floor, with its deficit, the cells of its worst path with
 # their delays, and the cells next to the path: every cell on a net of a path cell. Those
@@ -287,9 +305,9 @@ puts "Leakage: [dict size [dict get $floors max]] setup and [dict size [dict get
 # not outlive a timing update, so only names are kept.
 proc violations {} {
   set found {}
-  foreach {delay margin} [list max $::setup_margin min $::hold_margin] {
-    set floors [dict get $::floors $delay]
-    foreach end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+  foreach {check delay margin scope} $::checks {
+    set floors [dict get $::floors $check]
+    foreach end [short_paths $delay $margin $scope] {
       set end_pin [get_property $end endpoint]
       set pin [get_full_name $end_pin]
       set slack [get_property $end slack]
@@ -380,13 +398,12 @@ proc undo {name} {
 # against 1.37 times).
 set schedule {}
 foreach flavor {SL L} {
-  foreach threshold {200 120 80 55 40 30 22 16} {
+  foreach threshold {200 120 80 55 40 30 22 16 12 9} {
     lappend schedule $flavor $threshold
   }
 }
 set frozen {}
 set swaps {}
-set chunk_size 1000
 foreach {flavor threshold} $schedule {
   set ranked {}
   dict for {name candidate} $candidates {
@@ -408,7 +425,10 @@ foreach {flavor threshold} $schedule {
   set ranked [lsort -real -decreasing -index 3 $ranked]
 
   # A round goes in chunks, so that a chunk that must be undone whole costs only its own
-  # swaps. In run 23 one round of 7,122 swaps was undone whole after six checks.
+  # swaps. In run 23 one round of 7,122 swaps was undone whole after six checks. Below
+  # 80 ps of slack the swaps of a chunk of 1,000 met on the same paths, and in run 28 up
+  # to 98% of them were undone, so those rounds go in smaller chunks.
+  set chunk_size [expr {$threshold >= 120 ? 1000 : ($threshold >= 55 ? 300 : 150)}]
   for {set first 0} {$first < [llength $ranked]} {incr first $chunk_size} {
     set round {}
     foreach entry [lrange $ranked $first [expr {$first + $chunk_size - 1}]] {

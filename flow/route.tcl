@@ -50,11 +50,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
-# Run 9 lost 4 ps of setup and 7 ps of hold between these estimates and extraction, so
-# both repairs keep a margin.
+# Run 9 lost 4 ps of setup between these estimates and extraction, so setup keeps a
+# margin. Hold is repaired to sign-off's own bar with the delay cells, as after the tree,
+# and the ECO stage repairs what extraction then finds (7 ps of hold in run 9).
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 0
+set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt -verbose
