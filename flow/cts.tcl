@@ -954,6 +954,46 @@ proc leaf_of {inst} {
   [[$inst findITerm CLK] getNet] getName
 }
 
+# The driver of every input pin and output port but the scan inputs and scan outputs
+proc pin_drivers {} {
+  set drivers {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || ($pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]])} {
+        continue
+      }
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL" && [llength [$output getBTerms]] > 0 && [string match scan_out* [[lindex [$output getBTerms] 0] getName]]} {
+        continue
+      }
+      dict set drivers "[$inst getName]/$pin" $driver
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]]} {
+        dict set drivers "port [$bterm getName]" $driver
+      }
+    }
+  }
+  return $drivers
+}
+set drivers_before [pin_drivers]
+
 # Chains as stitched, from each scan input to its scan output
 set chains {}
 set chain_buffers {}
@@ -975,8 +1015,17 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
       lappend flops $inst
       set net [[$inst findITerm QN] getNet]
     } elseif {[llength $flop_entries] == 0 && [llength $port_entries] == 1 && [llength $flops] > 0} {
+      # The scan output moves with its own port buffer, the one next to the port. A buffer
+      # further up may also drive logic, which must stay on its flop.
       set entry [lindex $port_entries 0]
-      set tail [expr {[llength $entry] > 2 ? [[lindex $entry end] findITerm A] : [lindex $entry 1]}]
+      set tail [lindex $entry 1]
+      if {[llength $entry] > 2} {
+        set port_buffer [lindex $entry 2]
+        set scan_port_net [[$port_buffer getFirstOutput] getNet]
+        if {[llength [$scan_port_net getITerms]] == 1} {
+          set tail [$port_buffer findITerm A]
+        }
+      }
       break
     } else {
       error "CTS: scan chain $chain forks or breaks after [llength $flops] flops"
@@ -1113,6 +1162,13 @@ while {[llength $pending] > 0} {
     }
   }
   set pending [lmap inst $next {expr {[string match BUF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+}
+# Every other pin must keep its driver.
+set drivers_after [pin_drivers]
+dict for {pin driver} $drivers_before {
+  if {[dict exists $drivers_after $pin] && [dict get $drivers_after $pin] ne $driver} {
+    error "CTS: reordering the scan chains moved $pin from $driver to [dict get $drivers_after $pin]"
+  }
 }
 set micron_length [expr {1.0 / $micron}]
 puts [format "CTS: %d scan chains, links between leaf nets %d before and %d after, link length %.0f um before and %.0f um after, %d buffers removed" \
