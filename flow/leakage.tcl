@@ -239,10 +239,14 @@ proc leakage_power {} {
   return $result
 }
 
+# A spare flop's clock pin is tied low and has no finite arrival.
 proc clock_arrivals {} {
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
-    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+      dict set arrivals [get_full_name $pin] $arrival
+    }
   }
   return $arrivals
 }
@@ -507,11 +511,88 @@ foreach {flavor threshold} $schedule {
   }
 }
 
+# Single swaps
+# The rounds undo most of a chunk below 30 ps, though many of its cells could go alone. Each
+# cell still below RVT with more than 14 ps at every pin, largest saving first, is swapped
+# alone and kept if every one of its pins keeps 12 ps of setup and 2 ps of hold. A cell can
+# still slow a neighbour through its pins, so every 250 kept swaps the endpoints are checked
+# as in the rounds, and a batch under its floors or over a slew or load limit is undone
+# whole. The pass stops after 600 s.
+set singles {}
+dict for {name candidate} $candidates {
+  set master [[lindex $candidate 0] getMaster]
+  if {[dict exists $higher [$master getName]]} {
+    set target [dict get $higher [$master getName]]
+    lappend singles [list $name [$master getName] $target [expr {[dict get $leakage [$master getName]] - [dict get $leakage $target]}]]
+  }
+}
+set single_start [clock seconds]
+set batch {}
+set single_kept 0
+set single_undone 0
+proc check_batch {} {
+  if {[llength $::batch] == 0} {
+    return
+  }
+  set electrical [expr {[sta::max_slew_violation_count] > $::slew_before || [sta::max_capacitance_violation_count] > $::capacitance_before}]
+  if {$electrical || [llength [violations]] > 0} {
+    foreach entry $::batch {
+      swap [lindex $entry 0] [lindex $entry 1]
+    }
+    incr ::single_undone [llength $::batch]
+  } else {
+    foreach entry $::batch {
+      lappend ::swaps $entry
+    }
+    incr ::single_kept [llength $::batch]
+  }
+  set ::batch {}
+}
+foreach entry [lsort -real -decreasing -index 3 $singles] {
+  if {[clock seconds] - $single_start > 600} {
+    break
+  }
+  lassign $entry name master target saving
+  set pins [lindex [dict get $candidates $name] 1]
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst <= 14.0} continue
+  swap $name $target
+  set fits 1
+  foreach pin $pins {
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {($setup ne "" && $setup < $setup_margin) || ($hold ne "" && $hold < $hold_margin)} {
+      set fits 0
+      break
+    }
+  }
+  if {!$fits} {
+    swap $name $master
+    continue
+  }
+  lappend batch [list $name $master $target $saving]
+  if {[llength $batch] >= 250} {
+    check_batch
+  }
+}
+check_batch
+puts [format "Leakage: single swaps, %d kept, %d undone in batches, worst %s, %.0f s" $single_kept $single_undone \
+  [worst_slacks] [expr {[clock seconds] - $single_start}]]
+
 # Results
 set cells_after [logic_cells]
 set power_after [leakage_power]
 set moved 0.0
 dict for {name arrival} [clock_arrivals] {
+  if {![dict exists $arrivals_before $name]} {
+    error "Leakage: $name has a clock arrival after recovery but had none before"
+  }
   set change [expr {abs($arrival - [dict get $arrivals_before $name])}]
   if {$change > $moved} {
     set moved $change
