@@ -33,7 +33,7 @@ PLACE_INPUTS := flow/load.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl const
 CTS_INPUTS := flow/load.tcl flow/cts.tcl flow/scan.tcl constraints/func.sdc
 CTS_REPAIR_INPUTS := flow/load.tcl flow/cts_repair.tcl constraints/func.sdc
 ROUTE_INPUTS := flow/load.tcl flow/route.tcl constraints/func.sdc
-ECO_INPUTS := flow/load.tcl flow/eco.tcl constraints/func.sdc
+ECO_INPUTS := flow/load.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_reroute.tcl constraints/func.sdc
 LEAKAGE_INPUTS := flow/load.tcl flow/leakage.tcl constraints/func.sdc
 FINAL_INPUTS := flow/load.tcl flow/final.tcl constraints/func.sdc
 GDS_INPUTS := flow/gds.py
@@ -146,6 +146,7 @@ $(FLOW)/5_route.odb: $(FLOW)/5_route.stamp $(FLOW)/4_2_cts_repair.odb
 $(FLOW)/5_3_eco.odb: $(FLOW)/5_3_eco.stamp $(FLOW)/5_route.odb
 	$(call fresh,$@)
 	$(OPENROAD) -log $(FLOW)/5_3_eco.log flow/eco.tcl
+	$(OPENROAD) -log $(FLOW)/5_3_eco_hold.log flow/eco_hold.tcl
 	$(call written,$@)
 
 $(FLOW)/5_4_leakage.odb: $(FLOW)/5_4_leakage.stamp $(FLOW)/5_3_eco.odb

@@ -288,3 +288,23 @@ decided something is beside this table.
      - 69,993
      - 13,661
      - r27_release.rst
+   * - 28
+     - make signoff from a clean clone of 2c27bda (release 1.1), no restart; SIGNOFF PASS, same figures as run 27
+     - +4.1 (func, sign-off)
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 69,993
+     - 13,661
+     - r28_baseline.rst
+   * - 29
+     - make signoff from a clean clone of bbb1334; stopped in the leakage stage, hold -8.9 after the ECO
+     - +20.3 (ECO, extracted)
+     - 0
+     - -8.9 (ECO, extracted)
+     - 0
+     - not run
+     - not read
+     - not read
+     - r29_recovery_trial.rst
