@@ -308,3 +308,13 @@ decided something is beside this table.
      - not read
      - not read
      - r29_recovery_trial.rst
+   * - 30
+     - make signoff from a clean clone of 9d50261; SIGNOFF FAIL on routing, drc, lvs (second route in one session) and record
+     - +6.0 (func, sign-off)
+     - 0
+     - +2.8
+     - 0
+     - 18,360
+     - 65,506
+     - 8,532 cells
+     - r30_second_route.rst
