@@ -1,5 +1,5 @@
 Run 28: release 1.1 rebuilt in one run, and where its power and hold buffers go
-==============================================================================
+===============================================================================
 
 Run 28 is ``make signoff`` in a clean clone of release 1.1's commit
 (2c27bda), from an empty build folder and with no restart. Release 1.1 was

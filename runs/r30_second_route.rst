@@ -1,5 +1,5 @@
 Run 30: the recovery to the end, and a second route in one session
-====================================================================
+==================================================================
 
 Run 30 is ``make signoff`` in a clean clone of commit 9d50261. It ran to the
 end. Every check of ours passed, but the command failed ``routing``, ``drc``,
