@@ -19,6 +19,15 @@ of logic cells are an attribution by connectivity, not hierarchy data.
 
 ## Targets and results
 
+The flow at the head of the repository has changed since release 1.1: spare
+cells, a tree sized to its load, scan chains reordered by leaf net, hold
+repaired to the sign-off bar with delay cells, wider leakage recovery and a
+second ECO round in a session of its own. Run 30 (commit 9d50261) showed the
+recovery, with every check of ours passing, but failed the command's
+routing, DRC and LVS checks after a second detailed route in one session
+(`runs/r30_second_route.rst`). Release 1.2 waits for a clean run of the
+current flow. The table below is still release 1.1's.
+
 The design is signed off. Every figure below is from run 27 in `runs/`:
 `make signoff` in a clean clone of commit ddcb93a (run 26), whose single
 failure on the command's own checks was fixed in the ECO stage, after which
