@@ -318,3 +318,13 @@ decided something is beside this table.
      - 65,506
      - 8,532 cells
      - r30_second_route.rst
+   * - 31
+     - make signoff from a clean clone of 0e3ea6a; SIGNOFF FAIL on routing and lvs (drc not finished at the session's end)
+     - timing checks pass
+     - 0
+     - timing checks pass
+     - 0
+     - 3,407 M3 corner spacing and more
+     - 65,506
+     - not read
+     - r31_release.rst

@@ -19,14 +19,19 @@ of logic cells are an attribution by connectivity, not hierarchy data.
 
 ## Targets and results
 
-The flow at the head of the repository has changed since release 1.1: spare
-cells, a tree sized to its load, scan chains reordered by leaf net, hold
-repaired to the sign-off bar with delay cells, wider leakage recovery and a
-second ECO round in a session of its own. Run 30 (commit 9d50261) showed the
-recovery, with every check of ours passing, but failed the command's
-routing, DRC and LVS checks after a second detailed route in one session
-(`runs/r30_second_route.rst`). Release 1.2 waits for a clean run of the
-current flow. The table below is still release 1.1's.
+The flow at the head of the repository has changed since release 1.1 and is
+not signed off; release 1.1 (run 27, commit 2c27bda, rebuilt identically as
+run 28) stays the signed-off release, and the table below is its. The new
+flow adds spare cells, sizes the tree's buffers to their loads, reorders the
+scan chains by leaf net, repairs hold to the sign-off bar with delay cells,
+widens leakage recovery and runs a second ECO hold round in its own
+session. On its latest build (run 31, commit 0e3ea6a) 8K60 power fell from
+6.00 to 4.49 mW and idle from 0.86 to 0.64 mW at SS (14.18% of 8K60), and
+hold buffers from 5,933 to 826, with the timing, electrical, clock and
+equivalence checks passing. The command fails its routing and LVS checks
+there (corner-spacing violations and nine wires missing from the GDS), and
+those items and the record stand in `signoff/pending` until their cause is
+traced (`runs/r31_release.rst`). Release 1.2 waits for that.
 
 The design is signed off. Every figure below is from run 27 in `runs/`:
 `make signoff` in a clean clone of commit ddcb93a (run 26), whose single
