@@ -108,10 +108,11 @@ limit:
   a leaf gate that the tree stage slowed to RVT on the placement estimate).
   The residual branch still spreads 57 ps on the routed tree, against 35
   to 51 ps for the others.
-- A stage whose tool writes no database leaves an older one in place, and
-  the next stage reads it (run 25). Removing each stage's target before its
-  tool runs would turn that into a failure; the Makefile does not do so
-  yet.
+- A stage whose tool writes no database used to leave an older one in
+  place (run 25). The Makefile now removes each stage's outputs before its
+  tool runs and fails when one is not written; on a scratch build with the
+  leakage tool replaced by `true` the previous rules exited 0 with the old
+  database kept, and the new ones stopped.
 - The cell count, 69,993 placed, is above the plan's estimate of about
   50,000; the ceiling is 100,000. Hold repair after the tree inserted
   4,648 buffers of it.
