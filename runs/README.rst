@@ -319,7 +319,7 @@ decided something is beside this table.
      - 8,532 cells
      - r30_second_route.rst
    * - 31
-     - make signoff from a clean clone of 0e3ea6a; SIGNOFF FAIL on routing and lvs (drc not finished at the session's end)
+     - make signoff from a clean clone of 0e3ea6a; SIGNOFF FAIL on routing, drc, lvs and record
      - timing checks pass
      - 0
      - timing checks pass

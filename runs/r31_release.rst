@@ -8,7 +8,7 @@ ECO's first reroute again left hold at -8.9 ps, and the second round added
 13 hold buffers and routed 67 nets again, ending at +1.8 ps of hold and
 +21.6 ps of setup on its own extraction.
 
-The command failed ``routing`` and ``lvs`` as in run 30, inside ``make
+The command failed ``routing``, ``lvs`` and ``drc`` as in run 30, inside ``make
 signoff`` and in the ``--record`` and ``--release`` runs on the same build:
 
 .. code-block:: text
@@ -24,8 +24,8 @@ suggested. Runs 28 and earlier routed clean with the same router settings;
 what runs 30 and 31 add to the routed database is about 800 HBxp67 delay
 cells, the kit's xp cells that the platform bars, and the reordered scan
 links. Which of them the violations sit on was not traced before the
-session ended, and the ``drc`` check had not finished when this record was
-written. The three items stand in ``signoff/pending``.
+session ended. The ``drc`` check failed too (17350 V1 enclosure errors by
+the kit's deck). The three items stand in ``signoff/pending``.
 
 Our own checks, run on the final database beside ``make``: clock tree,
 cell shares, scan flush, power ratios and hold buffers pass. The floorplan,
