@@ -25,7 +25,9 @@ what runs 30 and 31 add to the routed database is about 800 HBxp67 delay
 cells, the kit's xp cells that the platform bars, and the reordered scan
 links. Which of them the violations sit on was not traced before the
 session ended; the first errors that the kit's deck lists lie between x 97
-and 105 um and y 84 and 92 um. The ``drc`` check failed too (17350 V1 enclosure errors by
+and 105 um and y 84 and 92 um. That region of the final database holds no
+delay cell: 857 filler cells, 91 AO21x1, 45 scan flops, 44 AND3x1 and a few
+others, so the delay cells are not shown to be the cause either. The ``drc`` check failed too (17350 V1 enclosure errors by
 the kit's deck). The three items stand in ``signoff/pending``.
 
 Our own checks, run on the final database beside ``make``: clock tree,
