@@ -202,8 +202,6 @@ puts "ECO: $changed cells new, moved or resized"
 source $::env(RAMIE_ROOT)/flow/eco_reroute.tcl
 reroute $before $tie_nets 1
 
-write_db $flow/5_3_eco.odb
-
 report_to 5_3_eco_setup.txt { report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 }
 report_to 5_3_eco_hold.txt { report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 }
 report_to 5_3_eco_electrical.txt { report_check_types -max_slew -max_capacitance -violators }

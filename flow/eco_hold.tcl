@@ -24,10 +24,8 @@ read_spef -corner fast $flow/5_3_eco.spef
 
 # The first round's repair times the nets of its new clock buffers without wires, so a
 # leaf that got a slew buffer can come out several ps later than it saw. In run 29 that
-# left hold at -8.9 ps on gyro input registers. The second round runs in a session of
-# its own. In run 30 it ran in the first round's session, and the GDS came out with eight
-# missing wires and thousands of spacing and enclosure errors that the router had not
-# reported.
+# left hold at -8.9 ps on gyro input registers, so a second round follows in a session
+# of its own on the first round's extraction.
 set hold_worst [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
 if {$hold_worst >= 0.0} {
   puts [format "ECO: hold at %.1f ps after the first round, no second round" $hold_worst]
@@ -48,7 +46,6 @@ check_placement -verbose
 
 source $::env(RAMIE_ROOT)/flow/eco_reroute.tcl
 reroute $before {} 2
-write_db $flow/5_3_eco.odb
 
 proc report_to {name script} {
   sta::redirect_file_begin $::reports/$name

@@ -39,6 +39,12 @@ proc reroute {before extra_nets round} {
     -verbose 1
   check_antennas -report_file $::reports/5_3_eco_antennas.txt
 
+  # The database is written straight after the router, because extract_parasitics drops
+  # the router's patches (the sign-off command's layout notes, routing section). Runs 30
+  # and 31 wrote it after extraction and lost them: thousands of M2 minimum-area and V1
+  # enclosure markers that the router had not reported.
+  write_db $::flow/5_3_eco.odb
+
   # Timing after the reroute
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::flow/5_3_eco.spef
