@@ -304,7 +304,13 @@ it to RVT, where the slower cells take the place of delay buffers. The
 gates near the latest sink keep SLVT, so the swaps do not move the
 insertion delay. On the trial placement of the control-branch RTL, 178 of
 the 192 leaf gates went to RVT and 8 to LVT, with 574 and 219 of their tree
-buffers, and the tree stage needed 121 delay buffers instead of 186. The always-on
+buffers, and the tree stage needed 121 delay buffers instead of 186. After
+balancing, every tree buffer, register feed and always-on tap is sized to
+its load, leaves first: it takes the smallest cell, RVT before LVT and
+SLVT, no larger and of no lower threshold than it has, that keeps its
+registers within 10 ps of the latest sink and the slew at its loads within
+40 ps. The builder had put BUFx24 on all 951 tree nets it built in run 28,
+at 7 to 26 fF of load, and those trees carried 597 uW of 8K60 power. The always-on
 register tree, the always-on tap's tree down to its leaf gates, the tap and
 the register feed are in BUFx12 LVT, and the ``reg_clk`` tree, which runs
 at 200 MHz on every cycle and has about 100 sinks on the west edge, in
@@ -323,6 +329,27 @@ Padding every group to the latest, as in run 17, put two delay buffers
 the routed tree ended at 319 ps nominal at SS (335 ps with the 5% late
 derate) and 58 ps of skew. The cap is judged on the nominal figure, which
 leaves about 30 ps, and about 15 ps with the derate.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired after the tree, after global routing and in the ECO on
+extracted parasitics, each time to the sign-off bar and no further. Most
+hold buffers sit on scan shift paths, where a flop's output feeds the next
+flop's scan input with no logic between, and at the SRAM inputs. With BUFx2 (about 16 ps at FF) and a margin,
+run 28 needed 5,933 hold buffers, 61% of them on shift paths.
+
+The platform bars every xp cell "to ease congestion", its kit's delay
+cells HB1xp67 to HB4xp67 among them. We free those four for the hold
+repair steps alone and bar them again at once, so synthesis, timing repair
+and the tree never use them. One HB4xp67 (48 ps at FF, 0.378 um wide) does
+the work of three BUFx2 (0.81 um), and it has the same two signal pins, so
+hold repair takes fewer cells, less area and fewer pin accesses. Together
+with scan chains reordered by leaf net, the hold buffers fell to 826 in
+run 31. Routing did not get harder: global routing used 19.62% of the
+resources with no overflow in run 28 and 19.85% with no overflow in run 31,
+and the route stage's detailed router went from 12,207 and 11,871
+violations after its first pass to none in both.
 
 Floorplan
 ---------

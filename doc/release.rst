@@ -105,6 +105,65 @@ taken flat. The SRAM timing in every view rests on the kit's typical-only
 SRAM models, and the static drop on 3 mW for each SRAM, so those figures
 are estimates.
 
+Changes from 1.0 to 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit c51c315, and the outline drawn then from the
+cells as they entered placement (scan flops and taps in) and the SRAMs, at
+54% utilization and an aspect of 1.5: a core of 189.11 x 126.09 um. The
+RTL has changed once since, for the control branch (commit 4b44a81), which
+stops the clock of the servo, logger, register file and register port
+between samples. Run 21 had measured idle at 26.71% of 8K60 at SS, and the
+always-on clock tree took 0.61 mW of its 1.77 mW. The change was reviewed
+against the requirements and the plan before its RTL was written (rows G1
+to G6 of the design review). Synthesis then gave 63,499 cells and
+12,139 um2, of which 4,448 um2 are the seven SRAMs, and the outline stayed
+frozen at 53.8% utilization at the start of placement.
+
+The residual branch had a late tail. One residual clock gate drove 281
+registers spread over 116 by 59 um through three buffer levels, and its
+branch wires read up to 16 ps slower after routing than the placement
+estimate (run 25). The tree stage now splits every leaf gate whose
+registers span over 60 um or number over 150 into copies at their parts'
+centroids. The latest sink fell from 341.2 to 323.6 ps, and the worst port
+register from 46.1 to 25.9 ps after the mean at SS.
+
+The timing models are written by our own script from the block's timing
+at each corner, late and early, with the derates and the clock insertion
+delay, because the stock models left out on-chip variation and read the
+ports better than flat timing. The views check compares every port with
+flat timing.
+
+M9 alone runs over the SRAM groups, because M8 straps joined to the SRAMs'
+M4 pins stalled detailed routing on M6 (run 20). The drop at the SRAM
+groups is at most 1.55% (the warp line SRAM) in run 27.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Two mutants of the command's draw survive, and ``make mutant-proofs``
+proves both equivalent, which the command's own prover does not settle.
+
+- Mutant 96 inverts ``start`` for ``row_index`` in the residual unit. It
+  differs only while ``blank_row`` changes during a preparation. The
+  residual unit is proven equivalent to it by induction with its inputs
+  held to the preparation handshake. A second proof shows by induction that
+  the design keeps that handshake: the residual and grid units change their
+  done toggles only toward a pending request, on their own gated clocks,
+  and the line sequencer then holds ``blank_row`` and ``prep_req`` while a
+  request is pending. That proof needs resets of at least four cycles,
+  which the interface requires.
+- Mutant 97 inverts ``divide_done`` for ``fraction``. It is proven
+  equivalent by induction on a miter of the residual unit.
+
+The mutants that keep the control clock running (18, the control enable
+stuck at 1, and 112) are caught by the bench's check that both stream
+readies are low after 400 quiet cycles. The equivalence script was seen to
+fail on a mutant that is not equivalent (``tests/cases/mutant_stamp_older.patch``,
+outputs differ in cycle 8), and the handshake proof on a line sequencer
+that loads ``blank_row`` while preparing
+(``tests/cases/handshake_blank_while_preparing.patch``).
+
 Release 1.0
 -----------
 
