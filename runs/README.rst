@@ -309,7 +309,7 @@ decided something is beside this table.
      - not read
      - r29_recovery_trial.rst
    * - 30
-     - make signoff from a clean clone of 9d50261; SIGNOFF FAIL on routing, drc, lvs (second route in one session) and record
+     - make signoff from a clean clone of 9d50261; SIGNOFF FAIL on routing, drc, lvs (ECO database written after extraction, found in run 32) and record
      - +6.0 (func, sign-off)
      - 0
      - +2.8
@@ -319,7 +319,7 @@ decided something is beside this table.
      - 8,532 cells
      - r30_second_route.rst
    * - 31
-     - make signoff from a clean clone of 0e3ea6a; SIGNOFF FAIL on routing, drc, lvs and record
+     - make signoff from a clean clone of 0e3ea6a; SIGNOFF FAIL on routing, drc, lvs (as run 30) and record
      - timing checks pass
      - 0
      - timing checks pass
@@ -328,3 +328,13 @@ decided something is beside this table.
      - 65,506
      - not read
      - r31_release.rst
+   * - 32
+     - ECO restarted on run 31's route database at bd0cf84, database written before extraction; command's routing, drc and lvs pass on it
+     - +21.6 (ECO extraction)
+     - 0
+     - +1.8 (ECO extraction)
+     - 0
+     - 0
+     - not read
+     - not read
+     - r32_eco_extraction.rst

@@ -101,3 +101,11 @@ register, one branch         214       10
 scan input ports             147       26
 scan enable                  4         1
 ===========================  ========  ========
+
+Cause, found in run 32
+----------------------
+
+The ECO wrote its database after extraction, which drops the router's
+patches (commit 9ad5c03 moved the write behind ``extract_parasitics``). The
+database written before extraction passes ``routing``, ``drc`` and ``lvs``
+(``runs/r32_eco_extraction.rst``).

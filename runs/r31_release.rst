@@ -72,3 +72,11 @@ Against the job's goals: 8K60 at most 5.40 mW, idle at most 0.75 mW and at
 most 2,324 hold buffers are met on this database; idle at most 14.0% of
 8K60 is missed at 14.18% (the specification's 15% is met). None of these
 is a release figure, since the routed database fails sign-off.
+
+Cause, found in run 32
+----------------------
+
+The ECO wrote its database after extraction, which drops the router's
+patches (commit 9ad5c03 moved the write behind ``extract_parasitics``). The
+database written before extraction passes ``routing``, ``drc`` and ``lvs``
+(``runs/r32_eco_extraction.rst``).
