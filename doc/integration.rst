@@ -110,7 +110,7 @@ does not cross the block on M8.
 
 In sign-off the block's static drop is computed with every M9 strap held at
 the supply, as if the parent fed each strap along its length. It may be at most 2% of
-the supply on each rail and was 1.55% at SS in run 27 (9.74 mV, at the warp
+the supply on each rail and was 1.55% at SS in run 34 (9.74 mV, at the warp
 line's supply pins). The drop in the parent's grid up to the block's M9
 straps adds to it, so the parent's grid may take the SoC's static drop
 budget less the block's 2%.
@@ -135,17 +135,17 @@ the edge at the block's pin, with the constraints' driving cell on the pin:
 ===========  ======  =============  ============  ========  ========
 Clock        Corner  Earliest sink  Latest sink   Mean      Source
 ===========  ======  =============  ============  ========  ========
-``clk``      SS      261.0 ps       339.8 ps      295.7 ps  run 27
-``clk``      FF      161.9 ps       233.5 ps      199.2 ps  run 27
-``reg_clk``  SS      77.8 ps        142.6 ps      135.6 ps  run 27
-``reg_clk``  FF      40.7 ps        77.0 ps       72.9 ps   run 27
+``clk``      SS      244.4 ps       321.6 ps      285.6 ps  run 34
+``clk``      FF      150.8 ps       215.2 ps      181.7 ps  run 34
+``reg_clk``  SS      77.3 ps        141.5 ps      134.8 ps  run 34
+``reg_clk``  FF      40.5 ps        76.5 ps       72.5 ps   run 34
 ===========  ======  =============  ============  ========  ========
 
 These are late arrivals with the 5% on-chip variation derate, from ``make
 views-check``, over 6,386 compute sinks and 93 register-port sinks. The
 specification caps the compute clock's insertion delay at 350 ps and its
 skew at 80 ps at SS, which ``make clock-tree-check`` holds both on nominal
-arrivals (323.6 ps and 75.0 ps in run 27) and with the derate (339.8 ps).
+arrivals (306.2 ps and 73.5 ps in run 34) and with the derate (321.6 ps).
 
 Streams
 -------
@@ -252,22 +252,22 @@ delays shrink by it, late for setup and early for hold.
 functional constraints whole, port drivers and loads included. It compares
 every port's setup and hold slack with flat timing of the final netlist and
 SPEF. A port passes when the parent reads it at most 5 ps worse and at most
-2 ps better than flat. A port that is timed on one side only fails. Run 27's
+2 ps better than flat. A port that is timed on one side only fails. Run 34's
 final database gives:
 
 ======  =====  =====  ================  ===============  ===============
 Corner  Check  Ports  Model less flat   Worst flat       Worst model
 ======  =====  =====  ================  ===============  ===============
-SS      setup  358    -0.2 to -0.0 ps   +5.4 ps          +5.4 ps
-SS      hold   356    -0.2 to +0.2 ps   +42.3 ps         +42.0 ps
-FF      setup  358    -0.4 to +0.2 ps   +165.6 ps        +165.8 ps
-FF      hold   356    -0.4 to +0.3 ps   +19.2 ps         +19.1 ps
+SS      setup  358    -0.4 to +0.2 ps   +12.5 ps         +12.1 ps
+SS      hold   356    -0.3 to +0.3 ps   +21.4 ps         +21.1 ps
+FF      setup  358    -0.5 to +0.5 ps   +183.6 ps        +183.9 ps
+FF      hold   356    -0.5 to +0.4 ps   +2.8 ps          +2.3 ps
 ======  =====  =====  ================  ===============  ===============
 
 The two clocks are not counted. ``scan_en`` and ``test_mode`` have no path
 in the functional mode, and the resets have no hold check. The worst ports
-are ``gyro_valid`` (setup at SS and FF), ``line_start`` (hold at SS) and
-``reg_wdata[1]`` (hold at FF). The check was also run, on run 24's build,
+are ``gyro_ready`` (setup at SS), ``line_start`` (hold at SS), ``hall_valid`` (setup at FF) and
+``scan_in[3]`` (hold at FF). The check was also run, on run 24's build,
 on a copy of the SS model with the latest clock-to-output of
 ``coord_data[12]`` made 10 ps faster
 (``tests/cases/views_faster_arc.py``). It failed on that port alone, which
@@ -283,18 +283,39 @@ gate. In functional operation the parent holds ``test_mode`` and
 ``scan_en`` low.
 
 The chains below are as the scan flush check (``make scan-flush``) traced
-them on run 27's final netlist:
+them on run 34's final netlist:
 
-======================  ========  ===========  ========
-Chains                  Flops     Clock        Output
-======================  ========  ===========  ========
-2, 6, 11, 16, 20        278 each  ``clk``      true
-the rest of 0 to 22     277 each  ``clk``      inverted
-23                      91        ``reg_clk``  inverted
-======================  ========  ===========  ========
+=====  =====  ===========  ========
+Chain  Flops  Clock        Output
+=====  =====  ===========  ========
+0      288    ``clk``      true
+1      255    ``clk``      inverted
+2      327    ``clk``      inverted
+3      245    ``clk``      inverted
+4      295    ``clk``      inverted
+5      277    ``clk``      inverted
+6      274    ``clk``      true
+7      274    ``clk``      true
+8      300    ``clk``      true
+9      275    ``clk``      inverted
+10     254    ``clk``      true
+11     256    ``clk``      true
+12     294    ``clk``      true
+13     317    ``clk``      inverted
+14     273    ``clk``      inverted
+15     232    ``clk``      true
+16     289    ``clk``      inverted
+17     302    ``clk``      true
+18     268    ``clk``      true
+19     291    ``clk``      inverted
+20     248    ``clk``      true
+21     268    ``clk``      true
+22     274    ``clk``      true
+23     91     ``reg_clk``  inverted
+=====  =====  ===========  ========
 
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. That is 6,467 flops,
-and the longest chain takes 278 shift cycles. Every flop of a chain
+and the longest chain takes 327 shift cycles. Every flop of a chain
 inverts the data that it passes on, because the kit's scan flop has only an
 inverted output, so a chain of odd length returns its input inverted and
 one of even length returns it true; the patterns must allow for that. In
@@ -312,15 +333,34 @@ steady state. The specification judges them at SS, with TT beside them.
 =====  ==================  ========  ========  ===================  =====
 Load   Bench run           SS        TT        Share of 8K60 at SS  Limit
 =====  ==================  ========  ========  ===================  =====
-8K60   ``test=workload``   6.00 mW   6.82 mW   100%
-idle   ``test=idle``       0.86 mW   0.39 mW   14.29%               15%
-4K30   ``test=rec4k30``    1.50 mW   1.22 mW   25.06%               35%
+8K60   ``test=workload``   4.49 mW   5.27 mW   100%
+idle   ``test=idle``       0.64 mW   0.32 mW   14.18%               15%
+4K30   ``test=rec4k30``    1.12 mW   0.96 mW   25.03%               35%
 =====  ==================  ========  ========  ===================  =====
 
-All six figures are from ``make power-ratios`` on run 27's final database.
+All six figures are from ``make power-ratios`` on run 34's final database.
 Both ratios meet their limits at SS. The seven SRAMs come on top: 3.78 mW
 at 8K60, 0.91 mW at idle and 1.29 mW during 4K30 recording, by the kit's
 typical Liberty.
+
+Hold inside the block
+---------------------
+
+Hold is repaired after the tree, after global routing and in the ECO on
+extracted parasitics, each time to the sign-off bar and no further. The
+worst hold slack inside the block is +2.8 ps at FF and +18.6 ps
+at SS (run 34), where release 1.1 kept +12.5 ps at FF. The parent
+should judge hold at the ports with the early models or flat, and assume
+no margin inside the block beyond that.
+
+The hold buffers are the kit's delay cells HB1xp67 to HB4xp67. The
+platform bars every xp cell to ease congestion, and the flow frees these
+four for the hold repair steps alone. One HB4xp67 gives 48 ps at FF where
+BUFx2 took three, with the same two signal pins, so the block holds
+826 hold buffers against 5,933 in release 1.1. Global routing used
+19.85% of the resources with no overflow, against 19.62% before, and the
+detailed router ended with no violation in both (plan, Hold repair).
+An ECO that adds hold buffers should take the same cells.
 
 Spare cells
 -----------
@@ -359,8 +399,8 @@ both counted from 0 at the south-west corner of the core, holds the cells
 ``spare_C_R_buf`` and ``spare_C_R_flop``, the tie cell ``spare_C_R_tie``
 and the tie net ``spare_C_R_low``.
 
-The set is sized to 1% of the logic cells, spares and ties together. In the
-placement of the current flow, 62,481 logic cells gave 50 groups of 12, that
+The set is sized to 1% of the logic cells, spares and ties together. In
+release 1.2 (run 34), 62,481 logic cells at that point gave 50 groups of 12, that
 is 600 cells (0.96%), of which 550 are spares. The grid has 11 columns and 7
 rows at a pitch of 17.19 by 18.01 um, and 50 of its 77 points are clear of
 the SRAMs. That gives 11 spares in each clear grid cell of 310 um2, or 3.6

@@ -181,8 +181,8 @@ control      a stream offers a sample (``gyro_valid``,              ``control_wa
              event is being raised, or a control unit has work in
              flight (a handshake not yet completed, the servo
              sequence, a command waiting on the actuator stream, a
-             log write or read, a register access, a restart of the
-             register port, a change of ``LEAK_SHIFT``)
+             log write or read, a register access, a restart of
+             the register port, a change of ``LEAK_SHIFT``)
 residual     a preparation has been requested and its outputs are   ``lineseq``
              not yet registered
 grid         the residual outputs are ready and the warp line is    ``lineseq``
@@ -228,9 +228,9 @@ runs there. From run 21's 1.77 mW at idle and 6.63 mW at 8K60 (SS), idle
 reaches 15% only with a saving X of at least (1.77 - 0.15 x 6.63) / 0.85,
 about 0.91 mW, in both runs. The estimate by part of run 21's breakdown:
 
-=============================================  ============
-Change                                         Saved (mW)
-=============================================  ============
+==============================================  ============
+Change                                          Saved (mW)
+==============================================  ============
 control gate: always-on tree to the leaf gates  0.50
 and SRAM buffers, and its delay buffers
 clock pins of the control branch's 99 leaf      0.06
@@ -240,7 +240,7 @@ base upper bits
 LVT roots below the leaf gates                  0.16
 LVT leaf gates                                  0.04
 ``reg_clk`` tree in small LVT buffers           0.05
-=============================================  ============
+==============================================  ============
 
 That is about 0.87 to 0.94 mW, so the ratio lands near 15% and is decided by
 the measurement. What still runs at idle is the trunks and root-gate clock

@@ -1,6 +1,107 @@
 Ramie-OIS releases
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 is the same function, outline, clocks and bench as release 1.1,
+with its power and area recovered: the clock tree's buffers sized to their
+loads, scan chains reordered by leaf net after the tree, hold repaired to
+the sign-off bar with delay cells, a wider leakage recovery, and spare
+cells for metal-only changes. The RTL and the bench are unchanged.
+
+Build
+~~~~~
+
+=========================  ===============================================
+Item                       Value
+=========================  ===============================================
+release commit             106d7cc, on which the build ran; the later
+                           commits change records and documents only
+build run                  run 34: ``make signoff`` in a clean clone of
+                           106d7cc, empty build folder, no restart
+sign-off command           SIGNOFF PASS, 28 checks, with ``--record`` from
+                           the clone at 106d7cc with the record row removed
+                           and the locked limits compared; inside ``make
+                           signoff``, SIGNOFF OPEN with only ``record`` open
+release bars               SIGNOFF PASS, 29 checks, ``signoff run --release``
+                           on the same build
+our own checks             clock tree, cell shares, hold buffers, floorplan,
+                           four-state, scan flush, power ratios, IR groups
+                           and views all pass
+=========================  ===============================================
+
+Release 1.1 against 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's figures are from run 27 (run 28 rebuilt it in one run with
+the same figures), release 1.2's from run 34, at SS, 0.63 V and 100 C
+unless a row names another corner.
+
+=====================================  ============================  ========================  ========================
+Target                                 Limit or goal                 Release 1.1               Release 1.2
+=====================================  ============================  ========================  ========================
+compute clock setup at SS              0.909 ns, 27 ps uncertainty   +4.1 ps                   +6.0 ps
+hold at FF and SS                      no violation                  +12.5, +29.5 ps           +2.8, +18.6 ps
+scan mode setup at SS                  10 ns test clock              +253.8 ps                 +213.0 ps
+port skew at SS, TT, FF                45.5 ps                       25.9, 24.7, 31.8 ps       23.2, 21.9, 24.9 ps
+clock-pin slew at TT                   60 ps                         52.3 ps                   50.8 ps
+insertion delay at SS                  350 ps                        323.6, 339.8 derated      306.2, 321.6 derated
+skew at SS                             80 ps                         75.0 ps                   73.5 ps
+static IR drop                         2% per rail                   1.55%                     1.55%
+DRC and LVS                            clean                         both pass                 both pass
+scan chains                            at most 500 flops             24, at most 278           24, at most 327
+flops behind clock gates               at least 90%                  99.4%                     98.6%
+SLVT share                             at most 28% of cells          2.2%                      1.7%
+8K60 standard-cell power               at most 5.40 mW (goal)        6.00 mW                   4.49 mW
+idle standard-cell power               15% of 8K60; goal 0.75 mW     0.86 mW, 14.29%           0.64 mW, 14.18%
+                                       and 14.0%
+4K30 standard-cell power               at most 35% of 8K60           1.50 mW, 25.06%           1.12 mW, 25.03%
+hold buffers                           at most 2,324 (goal)          5,933 (4,648 after tree)  826
+cells placed                           ceiling 100,000               69,993                    65,506
+cell area                              none                          9,095.4 um2               8,532.0 um2
+timing models against flat             within 5 ps, 2 ps better      -0.4 to +0.3 ps           -0.5 to +0.5 ps
+=====================================  ============================  ========================  ========================
+
+Each power figure comes from the activity of its own bench run
+(``test=workload``, ``test=idle`` and ``test=rec4k30``) on the release
+netlist. Of the recovery goals, 8K60 at most 5.40 mW, idle at most 0.75 mW
+and at most 2,324 hold buffers are met. Idle at most 14.0% of 8K60 is
+missed at 14.18%, inside the specification's 15%. Full load fell by
+1.51 mW, most of it in the trees below the leaf gates, which run at full
+load and are nearly off at idle, while idle fell by 0.22 mW. Three
+attempts went at idle (the tree sizing, RVT first with the feeds and taps,
+the wider leakage recovery), and a fourth, single Vt swaps after the
+recovery rounds, broke timing and was withdrawn. Of the 637 uW left
+at idle, 308 uW is leakage of the combinational cells and
+148 uW the clocks that never stop.
+
+The first builds of the recovered flow (runs 30 and 31) failed routing,
+DRC and LVS. The ECO wrote its routed database after
+``extract_parasitics``, which drops the router's patches, and the command
+then found 15,206 minimum-area markers on M2 and 17,350 V1 enclosure
+errors among others (run 31). Written before extraction, the database
+passes all three checks (run 32).
+
+Findings of this release, none over a limit:
+
+- Hold inside the block is repaired to the sign-off bar and no further, so
+  the worst hold slack is +2.8 ps at FF where 1.1 kept +12.5 ps. The
+  integration notes say what that means for the parent.
+- The longest scan chain holds 327 flops against 278 in 1.1 (limit
+  500), because each leaf net's flops now go whole to one chain.
+- The gated share of 98.6% counts the 50 spare flops, whose clocks are
+  tied low, as ungated.
+- The residual unit still lies in two regions of the picture. Its branch is
+  no longer the latest or the widest (300.1 ps and 48.5 ps of
+  spread); the grid branch is, with 306.2 ps and 66.9 ps.
+
+The RTL is unchanged since commit 4b44a81, and nothing is pending. The run
+records behind these figures are ``runs/r28_baseline.rst`` (release 1.1
+rebuilt), ``runs/r29_recovery_trial.rst``, ``runs/r30_second_route.rst``,
+``runs/r31_release.rst``, ``runs/r32_eco_extraction.rst`` and
+``runs/r34_release.rst``.
+
 Release 1.1
 -----------
 

@@ -338,3 +338,23 @@ decided something is beside this table.
      - not read
      - not read
      - r32_eco_extraction.rst
+   * - 33
+     - make signoff from a clean clone of bd0cf84 (the ECO fix); only the three emptied pending rows failed, record open; SIGNOFF PASS with --record and --release
+     - +6.0 (func, sign-off)
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 65,506
+     - 8,532 cells
+     - r34_release.rst
+   * - 34
+     - make signoff from a clean clone of 106d7cc; SIGNOFF OPEN (record only), then SIGNOFF PASS with --record and --release; release 1.2
+     - +6.0 (func, sign-off)
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 65,506
+     - 8,532 cells
+     - r34_release.rst

@@ -1,5 +1,5 @@
 Run 10: second routed pass, with the ECO stage
-=============================================
+==============================================
 
 The flow was rebuilt from an empty build folder with the fixes that run 9
 called for: synthesis without FSM recoding, ``scan_en`` timed for hold in the

@@ -1,5 +1,5 @@
 Run 11: leaf buffers moved to their registers, stopped at global route
-=====================================================================
+======================================================================
 
 ``make signoff`` was started from an empty build folder with run 10's two
 fixes: flops named after the wire they drive in synthesis, and a tree stage

@@ -53,6 +53,7 @@ them and gave the same figures:
    PASS  lock         2 of 2 items passed
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS ramie_ois: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 The whole report is in ``runs/excerpts/r17_signoff.txt``.
 
 Our own checks
