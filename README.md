@@ -18,13 +18,14 @@ neighbours), SRAMs outlined and named, ports marked on the edges.
 
 The design is signed off at release 1.2. Every figure below is from run 34
 in `runs/`: `make signoff` in a clean clone of commit 106d7cc, from an empty
-build folder and with no restart, at SS 0.63 V 100 C for setup and at every
-corner for hold, with extracted parasitics. Inside that run the command passed 28 checks and left only record open, the recovery's own change against release 1.1's record. Judged again with
-`--record` from the repository at 106d7cc, with the locked limits
-compared, the command gave SIGNOFF PASS (28 checks)
-(`runs/excerpts/r34_signoff.txt`), and `signoff run --release` on the
-same build gave SIGNOFF PASS (29 checks). The commits after 106d7cc change records
-and documents only.
+build folder and with no restart, with extracted parasitics, setup at SS
+0.63 V 100 C and hold at every corner. Inside that run the command passed
+28 checks and left only `record` open, the recovery's own change against
+release 1.1's record. Judged again with `--record` from the clone at
+106d7cc, with the locked limits compared, it gave SIGNOFF PASS (28 checks),
+and `signoff run --release` on the same build gave SIGNOFF PASS (29 checks)
+(`runs/excerpts/r34_signoff.txt`). Later commits change records and
+documents only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -61,8 +62,8 @@ beside 1.1 for every target and recovery figure.
 ## What is closed and what is open
 
 Closed: the specification, the reference model, the full RTL with two remap
-lanes and its twelve-run bench (99.5% line and 99.0% branch coverage, no
-exclusion), constraints for both modes, and the flow from synthesis to the
+lanes and its twelve-run bench (99.5% line and 99.0% branch coverage in run 34,
+no exclusion), constraints for both modes, and the flow from synthesis to the
 GDS and the hand-off views. On run 34 the command passes in both modes and
 every check of ours passes. `signoff/pending` is empty.
 
