@@ -160,6 +160,7 @@ module ramie_ois #(
   logic [31:0]  mesh_rdata;
 
   logic         servo_busy;
+  logic         servo_clamped;
   logic [20:0]  angle_0;
   logic [20:0]  angle_1;
   logic [20:0]  angle_2;
@@ -217,6 +218,7 @@ module ramie_ois #(
     .mesh_ack            (mesh_ack),
     .mesh_rdata          (mesh_rdata),
     .servo_busy          (servo_busy),
+    .servo_clamped       (servo_clamped),
     .angle_0             (angle_0),
     .angle_1             (angle_1),
     .angle_2             (angle_2),
@@ -274,7 +276,8 @@ module ramie_ois #(
     .lens_x        (lens_x),
     .lens_y        (lens_y),
     .log_write     (log_write),
-    .log_entry     (log_entry)
+    .log_entry     (log_entry),
+    .result_clamped (servo_clamped)
   );
 
   logic         log_read_req;

@@ -3,6 +3,7 @@ package ramie_pkg;
 
   // identification
   localparam logic [31:0] ID_VALUE = 32'h524F_4953;
+  localparam logic [3:0]  REVISION = 4'd1;
 
   // word addresses
   localparam logic [15:0] ADDR_ID             = 16'h0000;

@@ -49,6 +49,7 @@ module regfile
   input  logic [31:0]  mesh_rdata,
 
   input  logic         servo_busy,
+  input  logic         servo_clamped,
   input  logic [20:0]  angle_0,
   input  logic [20:0]  angle_1,
   input  logic [20:0]  angle_2,
@@ -87,6 +88,8 @@ module regfile
   logic [8:0]  step_y;
   logic        blank_overrun;
   logic        start_overrun;
+  logic        servo_clamp;
+  logic        servo_saturated;
   logic [15:0] row_count;
   logic [15:0] identity_count;
 
@@ -162,11 +165,20 @@ module regfile
   end
 
   // Status flags and counters
-  // An event in the cycle of a clearing write sets its flag, so no event is lost.
+  // An event in the cycle of a clearing write sets its flag, so no event is lost. The
+  // servo's clamp is registered first, so its flag follows the result by two cycles.
+  always_ff @(posedge clk) begin
+    if (reset_local)
+      servo_clamp <= 1'b0;
+    else
+      servo_clamp <= servo_clamped;
+  end
+
   always_ff @(posedge clk) begin
     if (reset_local) begin
       blank_overrun <= 1'b0;
       start_overrun <= 1'b0;
+      servo_saturated <= 1'b0;
     end else begin
       if (event_blank_overrun)
         blank_overrun <= 1'b1;
@@ -176,6 +188,10 @@ module regfile
         start_overrun <= 1'b1;
       else if (write && index == ADDR_STATUS[6:0] && access_wdata[1])
         start_overrun <= 1'b0;
+      if (servo_clamp)
+        servo_saturated <= 1'b1;
+      else if (write && index == ADDR_STATUS[6:0] && access_wdata[5])
+        servo_saturated <= 1'b0;
     end
   end
 
@@ -286,11 +302,12 @@ module regfile
     else if (low_page) begin
       case (index)
         ADDR_ID[6:0]:             register_word = ID_VALUE;
-        ADDR_CONFIG[6:0]:         register_word = 32'(LANES);
+        ADDR_CONFIG[6:0]:         register_word = {24'd0, REVISION, 4'(LANES)};
         ADDR_CTRL[6:0]:           register_word = {31'd0, servo_enable};
-        ADDR_STATUS[6:0]:         register_word = {6'd0, log_count, 11'd0, status_streaming,
-                                                   status_preparing, status_line_ready,
-                                                   start_overrun, blank_overrun};
+        ADDR_STATUS[6:0]:         register_word = {6'd0, log_count, 10'd0, servo_saturated,
+                                                   status_streaming, status_preparing,
+                                                   status_line_ready, start_overrun,
+                                                   blank_overrun};
         ADDR_ROW_COUNT[6:0]:      register_word = {16'd0, row_count};
         ADDR_IDENTITY_COUNT[6:0]: register_word = {16'd0, identity_count};
         ADDR_ANGLE_0[6:0]:        register_word = {{11{angle_0[20]}}, angle_0};

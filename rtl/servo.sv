@@ -33,7 +33,8 @@ module servo (
   output logic [15:0]  lens_x,
   output logic [15:0]  lens_y,
   output logic         log_write,
-  output logic [127:0] log_entry
+  output logic [127:0] log_entry,
+  output logic         result_clamped
 );
 
   function automatic logic signed [20:0] sat21(input logic signed [21:0] value);
@@ -351,7 +352,8 @@ module servo (
     .result_valid  (result_valid),
     .result_target (result_target),
     .result_tag    (result_tag),
-    .result        (result)
+    .result        (result),
+    .result_clamped (result_clamped)
   );
 
   assign finish = result_valid & ~result_target & (result_tag == 3'b101);

@@ -2,7 +2,8 @@
 // One term enters per cycle into the operand registers. Its product is formed in two
 // stages, with the partial products of three sample slices registered between them,
 // and is then added to the 40-bit accumulator in a stage of its own. The last term of a
-// sum leaves in the following cycle, rounded and saturated to a 16-bit sample, with its tag.
+// sum leaves in the following cycle, rounded and saturated to a 16-bit sample, with its tag
+// and a flag for a clamped result.
 module servo_mac (
   input  logic               clk,
   input  logic               reset,
@@ -16,7 +17,8 @@ module servo_mac (
   output logic               result_valid,
   output logic               result_target,
   output logic [2:0]         result_tag,
-  output logic signed [15:0] result
+  output logic signed [15:0] result,
+  output logic               result_clamped
 );
 
   // Operand registers
@@ -143,6 +145,8 @@ module servo_mac (
   assign result = (rounded > 29'sd32767) ? 16'sd32767
                 : (rounded < -29'sd32768) ? -16'sd32768
                 : rounded[15:0];
+
+  assign result_clamped = sum_valid & sum_last & (rounded > 29'sd32767 || rounded < -29'sd32768);
 
   assign result_valid = sum_valid & sum_last;
   assign result_target = sum_target;

@@ -35,6 +35,11 @@ package ramie_model_pkg;
   localparam int ADDR_MESH           = 'h1000;
 
   localparam bit [31:0] ID_VALUE = 32'h524F_4953;
+  localparam int        REVISION = 1;
+
+  // Multiply-accumulate results of one Hall sample in the order they are formed: bit 4a is target[a] and
+  // bit 4a + 1 + s the output of section s
+  localparam int RESULTS = 8;
 
   localparam int MESH_ROWS    = 25;
   localparam int MESH_COLUMNS = 33;
@@ -54,6 +59,10 @@ package ramie_model_pkg;
     if (value > high) return high;
     if (value < low) return low;
     return value;
+  endfunction
+
+  function automatic bit clamps(longint value, int bits);
+    return sat(value, bits) != value;
   endfunction
 
   function automatic longint clamp(longint value, longint low, longint high);
@@ -306,6 +315,8 @@ package ramie_model_pkg;
     bit [31:0] regs[int];
     bit        blank_overrun;
     bit        start_overrun;
+    bit        servo_saturated;
+    bit [RESULTS-1:0] clamped_results;
     int        row_count;
     int        identity_count;
 
@@ -336,6 +347,8 @@ package ramie_model_pkg;
       end
       blank_overrun = 0;
       start_overrun = 0;
+      servo_saturated = 0;
+      clamped_results = 0;
       row_count = 0;
       identity_count = 0;
       angle = '{0, 0, 0};
@@ -428,6 +441,7 @@ package ramie_model_pkg;
       end else if (addr == ADDR_STATUS) begin
         if (data[0]) blank_overrun = 0;
         if (data[1]) start_overrun = 0;
+        if (data[5]) servo_saturated = 0;
       end else if (is_mesh_node(addr, r, m)) begin
         mesh.word[r][m] = data;
       end
@@ -442,7 +456,7 @@ package ramie_model_pkg;
       if (is_mesh_node(addr, r, m)) return mesh.word[r][m];
       case (addr)
         ADDR_ID:             return ID_VALUE;
-        ADDR_CONFIG:         return 32'(lanes);
+        ADDR_CONFIG:         return {24'd0, 4'(REVISION), 4'(lanes)};
         ADDR_STATUS: begin
           word = 0;
           word[0] = blank_overrun;
@@ -450,6 +464,7 @@ package ramie_model_pkg;
           word[2] = line_ready;
           word[3] = preparing;
           word[4] = streaming;
+          word[5] = servo_saturated;
           word[25:16] = 10'(log_count());
           return word;
         end
@@ -484,15 +499,19 @@ package ramie_model_pkg;
       log_total++;
     endfunction
 
-    // Hall sample: the servo command from the angles before this cycle
+    // Hall sample: the servo command from the angles before this cycle. clamped_results marks the results
+    // that sat16 cut, which the bench turns into STATUS.servo_saturated when the command is offered.
     function bit [31:0] servo_command(bit [31:0] hall_data);
       longint lens[2];
       longint command[2];
       lens[0] = signed_field(hall_data[15:0], 16);
       lens[1] = signed_field(hall_data[31:16], 16);
+      clamped_results = 0;
       for (int a = 0; a < 2; a++) begin
-        longint target = sat(round_shift(angle[a] * target_gain(a), 12), 16);
+        longint product = round_shift(angle[a] * target_gain(a), 12);
+        longint target = sat(product, 16);
         longint x = sat(target - lens[a], 16);
+        clamped_results[4 * a] = clamps(product, 16);
         for (int s = 0; s < 3; s++) begin
           longint acc = 0;
           longint y;
@@ -501,6 +520,7 @@ package ramie_model_pkg;
           acc = sat(acc + coefficient(a, s, 2) * x2[a][s], 40);
           acc = sat(acc + coefficient(a, s, 3) * y1[a][s], 40);
           acc = sat(acc + coefficient(a, s, 4) * y2[a][s], 40);
+          clamped_results[4 * a + 1 + s] = clamps(round_shift(acc, 16), 16);
           y = sat(round_shift(acc, 16), 16);
           x2[a][s] = x1[a][s];
           x1[a][s] = x;
@@ -657,6 +677,48 @@ package ramie_model_pkg;
     model.write(ADDR_TARGET_GAIN_X, 16'h8000);
     model.angle[0] = 1000;
     if (model.servo_command(0) != {16'd0, 16'(-8000)}) failures++;
+
+    // Clamps on either side of the rounding point: a gain of one half, then sections of just over 1.0
+    model = new(2);
+    for (int s = 0; s < 3; s++) begin
+      model.write(ADDR_COEF_X + 5 * s, 65536);
+      model.write(ADDR_COEF_Y + 5 * s, 65536);
+    end
+    model.write(ADDR_CTRL, 1);
+    model.write(ADDR_TARGET_GAIN_X, 2048);
+    model.write(ADDR_TARGET_GAIN_Y, 2048);
+    checked += 8;
+    model.angle = '{65534, -65537, 0};
+    void'(model.servo_command(0));
+    if (model.clamped_results != 0) failures++;
+    model.angle = '{65535, -65538, 0};
+    if (model.servo_command(0) != {16'(-32768), 16'(32767)} || model.clamped_results != 8'h11) failures++;
+    model.write(ADDR_TARGET_GAIN_X, 0);
+    model.write(ADDR_TARGET_GAIN_Y, 0);
+    model.write(ADDR_COEF_X + 5, 65537);
+    model.write(ADDR_COEF_Y + 10, 65539);
+    void'(model.servo_command({16'd32767, 16'(-32767)}));
+    if (model.clamped_results != 0) failures++;
+    model.write(ADDR_COEF_X + 5, 65538);
+    model.write(ADDR_COEF_Y + 10, 65540);
+    if (model.servo_command({16'd32767, 16'(-32767)}) != {16'(-32768), 16'd32767} || model.clamped_results != 8'h84) failures++;
+
+    // A saturated difference is no result of the multiply-accumulate
+    model.write(ADDR_COEF_X + 5, 65536);
+    model.write(ADDR_COEF_Y + 10, 65536);
+    model.write(ADDR_TARGET_GAIN_X, 4096);
+    model.angle = '{30000, 0, 0};
+    if (model.servo_command({16'd0, 16'(-30000)}) != {16'd0, 16'd32767} || model.clamped_results != 0) failures++;
+
+    // The flag is set by the bench and cleared by a write of 1, never of 0, and by a compute reset
+    model.servo_saturated = 1;
+    model.write(ADDR_STATUS, 32'hFFFF_FFDF);
+    if (model.read(ADDR_STATUS, 0, 0, 0) != 32'h20) failures++;
+    model.write(ADDR_STATUS, 32'h20);
+    if (model.read(ADDR_STATUS, 0, 0, 0) != 0) failures++;
+    model.servo_saturated = 1;
+    model.reset();
+    if (model.servo_saturated || model.read(ADDR_CONFIG, 0, 0, 0) != 32'h12) failures++;
 
     // Leak, offset and saturation of the angles
     model = new(2);
