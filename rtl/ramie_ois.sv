@@ -46,6 +46,7 @@ module ramie_ois #(
   // resets
   logic reset;
   logic reg_reset;
+  logic reg_compute_reset;
 
   reset_sync u_reset_sync (
     .clk       (clk),
@@ -59,6 +60,14 @@ module ramie_ois #(
     .rst_n     (reg_rst_n),
     .test_mode (test_mode),
     .reset     (reg_reset)
+  );
+
+  // compute reset state on the register side
+  reset_sync u_reg_compute_reset_sync (
+    .clk       (reg_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .reset     (reg_compute_reset)
   );
 
   // root clock gates
@@ -110,13 +119,14 @@ module ramie_ois #(
   logic        regport_active;
 
   regport u_regport (
-    .reg_clk        (reg_clk),
-    .reg_reset      (reg_reset),
-    .clk            (clk),
-    .clk_control    (clk_control),
-    .reset          (reset),
-    .request_seen   (request_seen),
-    .regport_active (regport_active),
+    .reg_clk           (reg_clk),
+    .reg_reset         (reg_reset),
+    .reg_compute_reset (reg_compute_reset),
+    .clk               (clk),
+    .clk_control       (clk_control),
+    .reset             (reset),
+    .request_seen      (request_seen),
+    .regport_active    (regport_active),
     .reg_req      (reg_req),
     .reg_we       (reg_we),
     .reg_addr     (reg_addr),

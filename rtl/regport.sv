@@ -12,6 +12,7 @@
 module regport (
   input  logic        reg_clk,
   input  logic        reg_reset,
+  input  logic        reg_compute_reset,
   input  logic        clk,
   input  logic        clk_control,
   input  logic        reset,
@@ -45,6 +46,8 @@ module regport (
   logic        restart_echo;
   logic        compute_idle;
   logic        acknowledge;
+  logic        ack_pin;
+  logic [31:0] rdata_pin;
 
   // compute side
   logic        reset_local;
@@ -99,7 +102,7 @@ module regport (
       request <= 1'b0;
     else if (request && ack_seen)
       request <= 1'b0;
-    else if (reg_req && !reg_ack && compute_idle)
+    else if (reg_req && !ack_pin && compute_idle)
       request <= 1'b1;
   end
 
@@ -112,24 +115,30 @@ module regport (
   end
 
   // Acknowledge at the pins
-  // An acknowledge is not passed once a compute reset is seen, because the access it closes
-  // may have been undone. Read data is taken from the holding register as the acknowledge
-  // rises, and the holding register does not change until the compute side takes another
-  // request.
-  assign acknowledge = request && ack_seen && !restart_seen;
+  // No acknowledge passes from the assertion of a compute reset on, because the access it
+  // closes may have been undone. The compute reset's own synchronizer on reg_clk asserts at
+  // once and is released two edges after the pin, by when the acknowledge synchronizer holds
+  // the cleared level and the restart level is seen. Read data is taken from the holding
+  // register as the acknowledge rises, and the holding register does not change until the
+  // compute side takes another request.
+  assign acknowledge = request && ack_seen && !restart_seen && !reg_compute_reset;
 
   always_ff @(posedge reg_clk) begin
-    if (reg_reset_local) begin
-      reg_ack <= 1'b0;
-      reg_rdata <= '0;
+    if (reg_reset) begin
+      ack_pin <= 1'b0;
+      rdata_pin <= '0;
     end else if (acknowledge) begin
-      reg_ack <= 1'b1;
-      reg_rdata <= rdata_hold;
+      ack_pin <= 1'b1;
+      rdata_pin <= rdata_hold;
     end else if (!reg_req) begin
-      reg_ack <= 1'b0;
-      reg_rdata <= '0;
+      ack_pin <= 1'b0;
+      rdata_pin <= '0;
     end
   end
+
+  // The pins close on the register reset itself, which asserts with no clock.
+  assign reg_ack = ack_pin & ~reg_reset;
+  assign reg_rdata = rdata_pin & {32{~reg_reset}};
 
   // compute side
 

@@ -1,9 +1,10 @@
 // Residual motion of one row. On a preparation request the unit copies the
-// geometry, binary-searches the position log for the two entries around the
-// row's exposure time and divides out the interpolation fraction. A fixed
-// schedule on one shared pipelined multiplier then gives the interpolated lens
-// position and angles, the decenter, shift, roll sine and cosine, the per-row
-// rotation terms and the decentered mesh row and column.
+// geometry, tests the oldest and the newest log entry against the row's
+// exposure time, binary-searches the log between them for the two entries
+// around it and divides out the interpolation fraction. A fixed schedule on
+// one shared pipelined multiplier then gives the interpolated lens position
+// and angles, the decenter, shift, roll sine and cosine, the per-row rotation
+// terms and the decentered mesh row and column.
 module residual (
   input  logic         clk,
   input  logic         reset,
@@ -61,6 +62,12 @@ module residual (
     StateCompute
   } state_t;
 
+  typedef enum logic [1:0] {
+    PhaseOldest,
+    PhaseNewest,
+    PhaseSearch
+  } phase_t;
+
   // multiply schedule, each result written back three steps after its issue
   localparam logic [4:0] Latency = 5'd3;
   localparam logic [4:0] IssueAngle2 = 5'd0;
@@ -116,6 +123,7 @@ module residual (
   localparam logic [15:0] RoundAt9 = 16'h0100;
 
   state_t state;
+  phase_t phase;
   logic   reset_local;
   logic   start;
   logic [1:0] launch_count;
@@ -143,6 +151,7 @@ module residual (
   logic [31:0] stamp_older;
   logic [31:0] stamp_newer;
   logic        older_early;
+  logic        older_not_before;
   logic        newer_early;
   logic        left_done;
   logic        right_done;
@@ -158,6 +167,7 @@ module residual (
   logic        search_left;
   logic        search_found;
   logic        search_done;
+  logic        end_taken;
   logic [8:0]  next_middle;
   logic        bracket_inside;
 
@@ -226,6 +236,7 @@ module residual (
   assign search_left = !older_early;
   assign search_found = older_early && !newer_early;
   assign search_done = search_found || (search_left ? left_done : right_done);
+  assign end_taken = (phase == PhaseOldest) ? older_not_before : older_early;
   assign next_middle = search_left ? left_middle : right_middle;
   assign bracket_inside = (lower != 10'd0) && (lower != blank_log_count);
   assign divide_start = (state == StateDelta) && interpolate;
@@ -247,7 +258,7 @@ module residual (
 
         // The first read waits four cycles after the first edge.
         StateLaunch: begin
-          log_read_index <= oldest + middle;
+          log_read_index <= oldest;
           launch_count <= launch_count + 2'd1;
           if (upper == 10'd0) begin
             state <= StateWait;
@@ -268,11 +279,19 @@ module residual (
           state <= StateSelect;
         end
 
+        // The end tests come before the search because d(e) rises from the oldest
+        // entry to the newest only while the exposure time lies inside their span.
+        // Outside it the signed differences can wrap, and a search would follow
+        // whichever pair it read first.
         StateSelect: begin
-          if (search_done) begin
+          if (phase == PhaseSearch ? search_done : end_taken) begin
             state <= StateFinish;
           end else begin
-            log_read_index <= oldest + next_middle;
+            case (phase)
+              PhaseOldest: log_read_index <= oldest + last_entry[8:0];
+              PhaseNewest: log_read_index <= oldest + middle;
+              default: log_read_index <= oldest + next_middle;
+            endcase
             log_read_req <= 1'b1;
             state <= StateRead;
           end
@@ -352,6 +371,7 @@ module residual (
     case (state)
       StateIdle: begin
         if (start) begin
+          phase <= PhaseOldest;
           lower <= '0;
           upper <= blank_log_count;
           middle <= 9'((blank_log_count - 10'd1) >> 1);
@@ -367,6 +387,7 @@ module residual (
 
       StateCompare: begin
         older_early <= older_difference[31] || (stamp_older == exposure_time);
+        older_not_before <= !older_difference[31];
         newer_early <= ({1'b0, middle} != last_entry) && (newer_difference[31] || (stamp_newer == exposure_time));
         left_done <= {1'b0, middle} == lower;
         right_done <= {1'b0, middle} + 10'd2 == upper;
@@ -374,18 +395,34 @@ module residual (
         right_middle <= right_sum[9:1];
       end
 
+      // A newest entry at or before the exposure time leaves every entry early.
       StateSelect: begin
-        if (search_left) begin
-          upper <= {1'b0, middle};
-        end else if (search_found) begin
-          lower <= {1'b0, middle} + 10'd1;
-          upper <= {1'b0, middle} + 10'd1;
-        end else begin
-          lower <= {1'b0, middle} + 10'd2;
-        end
-        if (!search_done) begin
-          middle <= next_middle;
-        end
+        case (phase)
+          PhaseOldest: begin
+            phase <= PhaseNewest;
+          end
+
+          PhaseNewest: begin
+            if (older_early) begin
+              lower <= upper;
+            end
+            phase <= PhaseSearch;
+          end
+
+          default: begin
+            if (search_left) begin
+              upper <= {1'b0, middle};
+            end else if (search_found) begin
+              lower <= {1'b0, middle} + 10'd1;
+              upper <= {1'b0, middle} + 10'd1;
+            end else begin
+              lower <= {1'b0, middle} + 10'd2;
+            end
+            if (!search_done) begin
+              middle <= next_middle;
+            end
+          end
+        endcase
       end
 
       StateFinish: begin
