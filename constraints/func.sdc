@@ -90,7 +90,7 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Asynchronous resets
-# Both resets assert at the pin with no clock and are released through a synchronizer in their own domain,
+# Both resets assert at the pin with no clock and are released through a synchronizer in each domain they reach,
 # so the pin's paths are bounded to one compute cycle and have no hold check.
 set_max_delay $compute_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

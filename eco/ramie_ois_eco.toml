@@ -137,4 +137,4 @@ reason = "in test mode the pins drive the domain resets directly so that the tes
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regport.restart"]
-reason = "the compute domain's reset state is synchronized into reg_clk so that the port withholds its acknowledge until the compute side restarts"
+reason = "the restart level that the compute side raises after its reset passes a two-flop synchronizer into reg_clk, where it is echoed back and holds off the acknowledge while it is seen"

@@ -87,7 +87,7 @@ reason = "read data is held on clk from before the acknowledge rises and is take
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset asserts at the pin and is released through a reset synchronizer in its own domain"
+reason = "each reset asserts at the pin and is released through a reset synchronizer in its own domain, and rst_n through a second one on reg_clk, which holds back the register side's acknowledge from the assertion on"
 
 [[crossing]]
 scheme = "other"
@@ -98,4 +98,4 @@ reason = "in test mode the pins drive the domain resets directly so that the tes
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regport.restart"]
-reason = "the compute domain's reset state is synchronized into reg_clk so that the port withholds its acknowledge until the compute side restarts"
+reason = "the restart level that the compute side raises after its reset passes a two-flop synchronizer into reg_clk, where it is echoed back and holds off the acknowledge until the restart handshake ends"
