@@ -45,16 +45,17 @@ puts [format "FLOORPLAN: cells %.0f um2, taps %.0f um2, macros %.0f um2, core at
 
 # Frozen outline
 # The outline was fixed at RTL freeze from the cells then, and the parent's floorplan
-# holds the block at that size. The later control branch took 56 um2 off the cells, so
-# the core stays at the frozen size and the utilization falls a little below 54%.
+# holds the block at that size, so the utilization moves a little with the cells. The
+# placed design is held to 54% within one point, as the floorplan check holds it.
 set frozen_width 189.108
 set frozen_height 126.09
-if {abs($width - $frozen_width) > 1.0 || abs($height - $frozen_height) > 1.0} {
-  error [format "FLOORPLAN: the cells call for a core of %.2f x %.2f um, more than 1 um off the frozen outline" $width $height]
+set frozen_utilization [expr {100.0 * ($cell_area + $taps + $macro_area) / ($frozen_width * $frozen_height)}]
+if {abs($frozen_utilization - 54.0) > 1.0} {
+  error [format "FLOORPLAN: the cells fill %.1f%% of the frozen outline, more than one point off 54%%" $frozen_utilization]
 }
 set width $frozen_width
 set height $frozen_height
-puts [format "FLOORPLAN: frozen core %.2f x %.2f um" $width $height]
+puts [format "FLOORPLAN: frozen core %.2f x %.2f um at %.1f%%" $width $height $frozen_utilization]
 
 # The margin carries the pins and is a whole number of sites and rows.
 set margin 2.16
