@@ -35,8 +35,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # the port 4 ns, and the functional budget of 364 ps against a fanout of every flop would
 # only drive upsizing that no mode needs. test_mode is constant in each mode, held by case
 # analysis at sign-off, so none of its paths is timed here.
+# With test_mode free, the reset pins also reach the outputs through the test-mode branch of
+# their synchronizers, which the scan mode declares false (the tester never strobes an output
+# in the cycle in which it moves a reset). Left in, the reset pins' bound of one compute
+# cycle, less the register port's output delay of 2.5 ns, would leave those paths no time.
 proc free_test_ports {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   set_false_path -setup -from [get_ports scan_en]
   set_false_path -from [get_ports test_mode]
+  set_false_path -from [get_ports {rst_n reg_rst_n}] -to [all_outputs]
 }
