@@ -167,7 +167,8 @@ Resets
 
 ``rst_n`` resets the compute domain and ``reg_rst_n`` the register domain.
 Both are active low, asserted asynchronously at the pin and released
-through a synchronizer in their own domain. Each must stay low for at least
+through a synchronizer in their own domain, and ``rst_n`` also through one
+on ``reg_clk``, which holds back ``reg_ack``. Each must stay low for at least
 four cycles of its own clock. The parent may assert either one alone. The
 four cycles matter: a two-cycle compute reset that falls while the
 residual branch is stopped can leave a preparation pending in the residual
@@ -179,15 +180,16 @@ With ``rst_n`` alone, the block drops ``gyro_ready``, ``hall_ready``,
 ``line_identity`` from the assertion until the first cycle after the release
 has passed the synchronizer, and it ignores ``line_blank`` and
 ``line_start`` for that time. A row that is being streamed is cut short and
-ends without ``coord_last``. A register access made
-during the reset waits and is acknowledged after the release, and
+ends without ``coord_last``. ``reg_ack`` never rises while ``rst_n`` is
+low. A register access made during the reset, or caught by it before its
+acknowledge, is performed and acknowledged after the release, and
 ``reg_ack`` never falls while ``reg_req`` is high. The SRAM contents are
 kept, but the position log's entries are no longer valid.
 
-With ``reg_rst_n`` alone, ``reg_ack`` and ``reg_rdata`` go low and the
-compute domain keeps running with all its registers. An access that the
-compute side had already taken is completed there but not acknowledged at
-the pins. A request in the first cycle after the release is performed and
+With ``reg_rst_n`` alone, ``reg_ack`` and ``reg_rdata`` go low at the
+assertion and the compute domain keeps running with all its registers. An
+access that the compute side had already taken is completed there but not
+acknowledged at the pins. A request in the first cycle after the release is performed and
 acknowledged normally.
 
 Timing models
@@ -280,8 +282,8 @@ Test
 ----
 
 The block has full scan in 24 chains, shifted at 100 MHz with ``test_mode``
-and ``scan_en`` high. With ``test_mode`` high both reset synchronizers are
-bypassed, so the reset pins act directly, and ``scan_en`` opens every clock
+and ``scan_en`` high. With ``test_mode`` high the three reset synchronizers
+are bypassed, so the reset pins act directly, and ``scan_en`` opens every clock
 gate. In functional operation the parent holds ``test_mode`` and
 ``scan_en`` low.
 

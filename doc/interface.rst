@@ -89,9 +89,9 @@ in reset.
 
 The servo's clock stops when it has nothing to do, and the readies show it.
 If ``gyro_valid``, ``hall_valid``, ``act_valid``, ``reg_req``, ``reg_ack``,
-``line_blank`` and ``line_start`` have all been low for the last 400
-compute cycles, and neither domain has been in reset during them,
-``gyro_ready`` and ``hall_ready`` are low.
+``line_blank`` and ``line_start`` have all been low in the 400 compute
+cycles before cycle *t*, and neither domain has been in reset during them,
+``gyro_ready`` and ``hall_ready`` are low in cycle *t*.
 
 Gyro samples and the angles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -176,8 +176,10 @@ reports it.
 ``act_valid`` rises at most 120 cycles after the Hall handshake and stays
 high with ``act_data`` = {command[1], command[0]} until the handshake on the
 actuator stream. ``hall_ready`` is low from the cycle after the Hall
-handshake up to and including the cycle of the actuator handshake, so a
-stalled actuator stream stalls the Hall stream.
+handshake up to and including the cycle of the actuator handshake, and the
+servo is idle again from the next cycle. A stalled actuator stream
+therefore stalls the Hall stream. A computation that has started completes
+and offers its command even if ``CTRL.servo_enable`` is cleared.
 
 Time base
 ~~~~~~~~~
@@ -241,7 +243,10 @@ Rules
 ~~~~~
 
 - A ``line_blank`` is taken when no preparation is running and the compute
-  domain is out of reset. Taking it clears ``line_ready`` and starts a new
+  domain is out of reset. A preparation runs from the cycle after its
+  ``line_blank`` up to the cycle before ``line_ready`` rises, so a
+  ``line_blank`` in the cycle in which ``line_ready`` rises is taken. Taking
+  it clears ``line_ready`` from the next cycle and starts a new
   preparation. A ``line_blank`` during a preparation is ignored and sets
   ``STATUS.blank_overrun``.
 - ``line_blank`` may come while the previous row is still streaming. The
@@ -250,14 +255,15 @@ Rules
   after ``coord_last``; otherwise it is ignored and sets
   ``STATUS.start_overrun``.
 - If ``line_ready`` is high when ``line_start`` is taken, the halves swap,
-  ``line_ready`` falls and the prepared row streams with the values that its
-  preparation computed.
+  ``line_ready`` falls from the next cycle and the prepared row streams with
+  the values that its preparation computed.
 - Otherwise the row is an identity row. This happens after a compute reset
   that cut a preparation, or when the resampler starts a row too early. The
   lanes send pixel *x* of row *R* as (*x* x 64, *R* x 64), ``line_identity``
   is high with each of its beats, and ``IDENTITY_COUNT`` counts it. *R* is
-  the ``line_row`` of the last ``line_blank`` taken (0 after reset) and
-  the width is ``ROW_WIDTH`` as it stands at ``line_start``. A preparation
+  the ``line_row`` of the last ``line_blank`` taken before the cycle of
+  ``line_start`` (0 after reset) and the width is ``ROW_WIDTH`` as it stands
+  at ``line_start``. A preparation
   still running goes on and raises ``line_ready`` when it is done.
 - The registers that a row uses (residual and geometry groups below) are
   copied when its ``line_blank`` is taken. A write acknowledged before that
@@ -360,7 +366,7 @@ in lane *l*. With the row's copies of the registers:
 
 .. code-block:: text
 
-   s   = min(x / STEP_X, 31)                 (integer division)
+   s   = min(x / STEP_X, 31)                 (integer division, 31 if STEP_X is 0)
    o   = x - s * STEP_X
    fx  = min((o * RECIP_X + 2^7) >> 8, 65536)
    Dx  = lerp(D[s].dx, D[s+1].dx, fx)
@@ -370,8 +376,10 @@ in lane *l*. With the row's copies of the registers:
    Y   = sat22(term_y + ((xr * sin + 2^8) >>> 9) + ((Dy + 2) >>> 2))
 
 ``STEP_X`` and ``ROW_WIDTH`` must be multiples of LANES, and ROW_WIDTH at
-most 8,192. With the reset values (8K, STEP_X 240) segment *s* covers
-pixels 240 *s* to 240 *s* + 239.
+most 8,192. A ROW_WIDTH of 0 gives a row with no beats, which is otherwise
+started like any other and streams for as long as a row of one beat. With
+the reset values (8K, STEP_X 240) segment *s* covers pixels 240 *s* to
+240 *s* + 239.
 
 Register port
 -------------
@@ -458,9 +466,11 @@ Where accesses meet
 
 - Servo group writes wait while a Hall computation runs and are performed
   between computations, so a computation uses one set of coefficients and
-  gains. A gyro sample taken while a write to ``GYRO_OFFSET`` or
-  ``LEAK_SHIFT`` is in progress may use the old or the new value; one taken
-  after the acknowledge uses the new value.
+  gains. A computation runs from the cycle after its Hall handshake up to
+  the cycle before ``act_valid`` rises, and a command that waits on a
+  stalled actuator stream holds up no write. A gyro sample taken while a
+  write to ``GYRO_OFFSET`` or ``LEAK_SHIFT`` is in progress may use the old
+  or the new value; one taken after the acknowledge uses the new value.
 - Residual and geometry group writes are copied at the next ``line_blank``
   taken (see `Rules`_). Streaming rows keep their copies.
 - A mesh access waits while a preparation is reading the mesh, and is then
@@ -472,11 +482,14 @@ Where accesses meet
   write's acknowledge, ``servo_saturated`` ends set; if its ``act_valid``
   rose before the write's request, the flag ends clear; otherwise it may
   end either way. A clearing write that a register reset cuts before its
-  acknowledge has still been performed before the release, so a
+  acknowledge has been performed before the release or not at all, so a
   computation whose Hall handshake comes after the release sets the flag
   again if it clamps.
 - Reads of live values (``STATUS``, ``ANGLE``, ``LENS``, counts) return the
-  value in some cycle between request and acknowledge.
+  value in some cycle between request and acknowledge. ``STATUS`` and the
+  counts show an event at the pins from at most three cycles after it.
+  Between back-to-back preparations, for example, ``STATUS.preparing``
+  reads 0 for one cycle.
 - The log's write and the residual unit's reads never conflict at the
   ports: a row uses exactly the entries given in `Residual at the row's
   exposure time`_.
@@ -506,12 +519,13 @@ Compute reset alone (``rst_n``)
   acknowledge is performed again after the release.
 
 Register reset alone (``reg_rst_n``)
-  ``reg_ack`` and ``reg_rdata`` go low. The compute domain keeps running and
-  keeps every register. An access that the compute side had already taken is
-  completed there, but not acknowledged at the pins. After the release the
-  port passes no new request to the compute side until it has seen the
-  compute side idle with its acknowledge low, so a request made in the first
-  cycle after the release is performed and acknowledged normally.
+  ``reg_ack`` and ``reg_rdata`` go low at the assertion. The compute domain
+  keeps running and keeps every register. An access that the compute side
+  had already taken is completed there, but not acknowledged at the pins.
+  After the release the port passes no new request to the compute side
+  until it has seen the compute side idle with its acknowledge low, so a
+  request made in the first cycle after the release is performed and
+  acknowledged normally.
 
 Both resets overlapping
   Each domain behaves as it does under its own reset. After the compute
@@ -548,9 +562,20 @@ Both resets overlapping
   can end just after the restart has fallen, so that a whole cycle is still
   needed.
 
+  For a reset alone the bound counts from its release. It is 14 edges for
+  ``rst_n`` alone, made up as in the table, and 8 for ``reg_rst_n`` alone,
+  which has no restart to wait for: 3 to leave reset, 1 to raise the
+  request and 4 for the access and its acknowledge. The register side's
+  copy of the compute reset, which holds back ``reg_ack``, is released two
+  ``reg_clk`` edges after ``rst_n``, well before the restart ends, and adds
+  nothing to these bounds.
+
 Test mode
 ---------
 
-With ``test_mode`` high both reset synchronizers are bypassed, so the reset
-pins act directly, and every clock gate is opened by ``scan_en``. Full scan
+With ``test_mode`` high the reset synchronizers are bypassed, so the reset
+pins act directly and a domain leaves reset in the first cycle after its
+pin is released. A ``line_blank`` or ``line_start`` in the cycle of the
+release is already taken, because the line inputs are registered before
+they are judged. Every clock gate is opened by ``scan_en``. Full scan
 with the scan ports is described in the plan.

@@ -118,23 +118,49 @@ stage holds a whole multiplier. The fraction of a pixel within its segment
 is kept by an exact accumulator of LANES x ``RECIP_X`` per beat, which equals
 the per-pixel product of the specification.
 
-From ``line_blank`` to ``line_ready`` the budget is 400 cycles:
+From ``line_blank`` to ``line_ready`` the budget is 400 cycles. For a
+``line_blank`` in cycle *b*, each step counts from the end of the one before:
 
 =================================  =============  ==================================
 Step                               Cycles         Note
 =================================  =============  ==================================
-input register, snapshot, wake-up  4              snapshot in cycle *b* + 3
-residual unit                      at most 98     nine search reads, 17-cycle
-                                                  divider, 19 multiplies on one
-                                                  shared multiplier; 10 more if
-                                                  every read meets a log write
+input register, snapshot, wake-up  4              snapshot in cycle *b* + 3, first
+                                                  residual edge at the end of
+                                                  cycle *b* + 4
+residual unit                      at most 114    11 log reads, 17-cycle divider,
+                                                  19 multiplies on one shared
+                                                  multiplier
+mesh access                        at most 3      a register-port access that holds
+                                                  the banks as the pass would start
 grid pass                          47             33 nodes, one a cycle, through
                                                   six pipelined interpolations
 ``line_ready``                     2
+total                              at most 170
 =================================  =============  ==================================
 
-The bench measured at most 146 cycles over all runs, and 98 for a row
-started from idle.
+The residual unit tests the oldest and then the newest of its at most 448
+entries, and only when neither end applies does it binary-search between
+them, which takes at most eight reads of an entry pair. With the bracketing
+pair that makes 11 reads. After its first edge the unit waits 4 cycles, and
+each read up to the bracketing pair takes 5 cycles from its request to the
+next (access, macro read, output register, compare and select). The
+bracketing pair takes 5 up to the start of the divider, the divider 19 and
+the multiply schedule 25 steps, so the unit needs 4 + 10 x 5 + 5 + 19 + 25 =
+103 cycles. A read starts one cycle late when it finds the control branch
+stopped, as every read does at idle, or when a log write takes both SRAM
+ports in the cycle of its request. Gyro samples come at most every other
+cycle, and the control branch runs from a sample's handshake to its log
+write, so no read is late twice. The 11 reads therefore add at most 11
+cycles, 114 in all.
+
+The grid pass normally starts in the second cycle after the residual unit
+finishes, once its branch is on. A mesh access from the register port that
+reaches the banks in the cycle in which the residual unit finishes holds
+them for four cycles, and the pass then starts in the fifth. A requested
+pass takes the banks ahead of any later mesh access, so only one access
+can be in the way. The 170 cycles are reached by a row prepared at idle
+from a full log, with an exposure time that needs all eight search reads
+and such a mesh write, and leave 230 cycles of the 400 as margin.
 
 Memories
 --------
@@ -248,16 +274,21 @@ pins, the always-on register tree across the die to the line registers,
 the ``reg_clk`` tree and about 0.6 mW of leakage.
 
 Both resets are asserted asynchronously at the pin and released through a
-two-flop synchronizer in their own domain. Registers use the synchronized
+two-flop synchronizer in their own domain, and ``rst_n`` also through one on
+``reg_clk`` for the register port. Registers use the synchronized
 reset synchronously, because no ASAP7 scan flop has an asynchronous reset,
 and each unit registers it once locally so its fan-out is timed within one
 cycle of the unit.
 
-The only crossings are the register port's: the request level into ``clk``
-and the acknowledge level into ``reg_clk``, each through a two-flop
-synchronizer, with address, write data and read data qualified by them, and
-the synchronized reset states that the port needs. Their paths carry a
-``set_max_delay`` of 0.909 ns.
+The only crossings are the register port's. The request level and the
+echo of the restart go into ``clk``, and the acknowledge, busy and restart
+levels into ``reg_clk``, each through a two-flop synchronizer, with address,
+write data and read data qualified by them. These paths, and those from the
+reset pins, carry a ``set_max_delay`` of 0.909 ns. The register side passes
+no acknowledge while its copy of the compute reset is asserted. That copy
+asserts with the pin and is released two ``reg_clk`` edges after it, by when
+the acknowledge synchronizer holds the cleared level and the restart level
+has crossed, so an access that a compute reset undid is never acknowledged.
 
 Timing budgets
 --------------
@@ -442,18 +473,17 @@ crossing's first stage ends a chain.
 Metal-only changes
 ------------------
 
-Release 1.2 placed spare cells for changes after tape-out, and release 1.3
-is the first such change (``STATUS.servo_saturated`` and
-``CONFIG.REVISION``). The RTL of release 1.2 stays in ``rtl/`` and its
-bench in ``tb/``, so that the build reproduces release 1.2's layout. The
-change to both is a patch that the build applies to a copy, where the new
-RTL is synthesized only for the equivalence check. The ECO then works on
-release 1.2's final database in three steps:
+The layout holds spare cells for changes after tape-out (see the
+integration notes). Such a change leaves the frozen design's RTL and
+scripts as they are, so that the build still makes its database. Its RTL
+and bench change is a patch that the build applies to a copy, where the new
+RTL is synthesized only for the equivalence check, and the ECO works on the
+final database in three steps:
 
 - ``eco/patch.tcl`` wires the change on named spares, checking every net
-  it uses against the driver that release 1.2 gives it. Spare gates sit
-  beside the logic they join, the two spare flops on the register-feed
-  leaf nets of the control branch beside their scan neighbours.
+  it uses against the driver that the base layout gives it. Spare gates sit
+  beside the logic they join, and spare flops on the register-feed leaf
+  nets of the control branch beside their scan neighbours.
 - ``eco/route_nets.tcl`` routes only the nets whose pins changed, in a
   scratch session from a DEF in which every other net keeps its wire and
   only the changed nets get guides, and splices their wires back. Any
@@ -464,9 +494,14 @@ release 1.2's final database in three steps:
 A tap must stay off the paths with little slack, since a spare gate in
 series with them or a branch of wire on them costs more than they have.
 The change's own sign-off configuration freezes the placement, the base
-layers, the clock tree, the pins and the outline against release 1.2, and
-M1, M8, M9 and the vias between M7 and M9. The spare flops that join the
-tree and the new V1 landings on M1 pins are the listed exceptions.
+layers, the clock tree, the pins and the outline against the base layout,
+and M1, M8, M9 and the vias between M7 and M9. Spare flops that join the
+tree and new V1 landings on M1 pins are its listed exceptions.
+
+The scripts in ``eco/`` are those of the change that added
+``STATUS.servo_saturated`` and ``CONFIG.REVISION``, which the RTL now
+holds. They work on the layout of commit 78ca44e and run at that commit,
+whose Makefile holds their stages; the current build does not use them.
 
 Sizing
 ------
@@ -487,8 +522,8 @@ The flow synthesizes the block flat, so its netlist has no unit boundaries.
 The table below comes from a second run of the same synthesis script with
 only the flattening left out, and ``scripts/unit_sizes.py`` generates it.
 No logic is shared or simplified across a unit boundary in that run, so it
-has 84,267 standard cells and 9,946 um2 against the flat run's 64,138 and
-7,838 um2. Its shares between the units are what it is for. Each remap lane
+has 84,298 standard cells and 9,945 um2 against the flat run's 62,318 and
+7,699 um2. Its shares between the units are what it is for. Each remap lane
 takes about 16% of the cells, and the grid unit, with its six
 interpolators, about a quarter.
 
@@ -497,19 +532,20 @@ interpolators, about a quarter.
 ===================  ======  =====  ===============  =====  ===============
 Unit                 Cells   Share  Cell area (um2)  SRAMs  SRAM area (um2)
 ===================  ======  =====  ===============  =====  ===============
-``grid``             21,829  25.9%  2,547            4      1,376
-``residual``         15,215  18.1%  1,793
-remap lane 0         13,373  15.9%  1,555
-remap lane 1         13,360  15.9%  1,549
-``servo``            11,522  13.7%  1,328
-``regfile``          5,292   6.3%   682
-``lineseq``          1,394   1.7%   190
-``logger``           1,410   1.7%   172              2      2,752
-``regport``          438     0.5%   72
-``timebase``         251     0.3%   28
+``grid``             21,791  25.8%  2,549            4      1,376
+``residual``         15,462  18.3%  1,817
+remap lane 1         13,360  15.8%  1,549
+remap lane 0         13,145  15.6%  1,527
+``servo``            11,532  13.7%  1,325
+``regfile``          5,309   6.3%   678
+``lineseq``          1,383   1.6%   188
+``logger``           1,413   1.7%   173              2      2,752
+``regport``          453     0.5%   79
+``timebase``         228     0.3%   26
 ``ram_warp``         133     0.2%   24               1      229
-reset synchronizers  22      0.0%   3
+reset synchronizers  33      0.0%   4
+``control_wake``     27      0.0%   4
 top level            25      0.0%   2
-root clock gates     3       0.0%   1
-total                84,267  100%   9,946            7      4,357
+root clock gates     4       0.0%   1
+total                84,298  100%   9,945            7      4,357
 ===================  ======  =====  ===============  =====  ===============
