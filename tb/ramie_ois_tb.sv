@@ -309,18 +309,19 @@ module ramie_ois_tb;
   reg_op_t   access;
   longint    access_request_cycle = 0;
   bit        access_applied = 0;
+  bit        access_acknowledged = 0;
   bit        access_saturated = 0;
   int        access_reset_count = 0;
   bit        ack_at_clk_prev = 0;
   bit [31:0] window_values[$];
   bit        hold_release = 0;
   bit        hold_in_reset = 0;
-  int        reg_reset_edges = 0;
   int        bfm_state = 0;
   int        bfm_timer = 0;
   bit [31:0] bfm_rdata = '0;
   bit        reg_ack_prev = 0;
   bit [31:0] reg_rdata_prev = '0;
+  bit        rst_n_prev = 0;
   longint    reg_cycle = 0;
 
   // Live registers of the last four cycles, for reads that straddle an update
@@ -433,6 +434,9 @@ module ramie_ois_tb;
       saturation_pending = 0;
       saturation_open = 0;
       last_saturation_event = -1;
+
+      // An access caught before its acknowledge is performed again after the release, so a read returns a value from then.
+      if (access_active && !access_acknowledged) window_values.delete();
     end
     domain_up = 0;
     // Power-on state is judged only once the reset has acted.
@@ -457,7 +461,10 @@ module ramie_ois_tb;
   function automatic void monitor_register_ack();
     bit ack = reg_ack;
     if (access_active && ack && !ack_at_clk_prev) begin
-      if (!rst_n) begin
+      access_acknowledged = 1;
+
+      // In the first cycle that sees the reset, the acknowledge may have come just before the assertion.
+      if (in_reset && !rst_n) begin
         fail($sformatf("reg_ack rose during the compute reset for an access to 0x%04h", access.addr));
       end else if (access.we) begin
         if (is_servo_group(access.addr) && servo_busy && !act_seen && !act_valid && access_request_cycle > hall_cycle)
@@ -919,19 +926,18 @@ module ramie_ois_tb;
     end
     reg_ack_prev = reg_ack;
     reg_rdata_prev = reg_rdata;
+    rst_n_prev = rst_n;
   end
 
   function automatic void monitor_register_port();
-    // Judged from the third edge on, well inside the four-cycle minimum reset, because the pin acts through a register.
     if (!reg_rst_n) begin
-      reg_reset_edges++;
-      if (reg_cycle > 3 && reg_reset_edges > 2)
+      if (reg_cycle > 3)
         check(!reg_ack && reg_rdata == 0,
               $sformatf("reg_ack or reg_rdata not low during the register reset (reg_req %b, test_mode %b)", reg_req, test_mode));
       return;
     end
-    reg_reset_edges = 0;
     if (reg_ack && !reg_ack_prev) check(reg_req, "reg_ack rose without reg_req");
+    if (reg_ack && !reg_ack_prev && !rst_n_prev) fail("reg_ack rose while rst_n was low");
     if (!reg_ack && reg_ack_prev && reg_req && bfm_state != BFM_WAIT_DROP) fail("reg_ack fell while reg_req was still high");
     if (reg_ack && reg_ack_prev && access_active && !access.we && reg_rdata != reg_rdata_prev)
       fail("reg_rdata changed while reg_ack was high");
@@ -950,6 +956,7 @@ module ramie_ois_tb;
     access = reg_ops.pop_front();
     access_active = 1;
     access_applied = 0;
+    access_acknowledged = 0;
     access_request_cycle = cycle;
     window_values.delete();
     index = live_index(access.addr);
@@ -1170,6 +1177,14 @@ module ramie_ois_tb;
     wait_cycles(low_cycles);
     #0.17;
     rst_n = 1;
+  endtask
+
+  // Rising edges of clk come 0.5 ns plus whole periods into the run. A reset pin that moves in the same picosecond
+  // as one races the monitors, so it moves 2 ps later.
+  task automatic avoid_clock_edge();
+    real now = $realtime;
+    longint period_ps = longint'(clk_high_ns * 1000.0) + longint'(clk_low_ns * 1000.0);
+    if ((longint'(now * 1000.0) - 500) % period_ps == 0) #0.002;
   endtask
 
   task automatic power_on();
@@ -1707,7 +1722,7 @@ module ramie_ois_tb;
     bit [31:0] data;
     bit aborted;
     longint at;
-    watchdog_cycles = 120_000;
+    watchdog_cycles = 250_000;
     power_on();
     program_servo();
     program_residual(1500);
@@ -1830,6 +1845,64 @@ module ramie_ois_tb;
     test_mode = 0;
     read_all_registers();
     require(reset_count == 8 && rows_checked >= 3, "resets or rows missing");
+    caught_accesses();
+  endtask
+
+  // Register accesses caught by a compute reset
+  // The reset is asserted every quarter nanosecond from the request to a register cycle past the acknowledge that
+  // the same access gets without a reset, and held for the four-cycle minimum and for 40 cycles. A write must read
+  // back unless it was acknowledged before the assertion, and a caught read must return the reset value.
+  task automatic caught_accesses();
+    int hold_cycles[2] = '{4, 40};
+    int caught = 0;
+    int acknowledged = 0;
+    real latency = 0;
+    bit [31:0] data;
+    bit aborted;
+
+    // Acknowledge without a reset
+    for (int we = 0; we < 2; we++) begin
+      real requested;
+      fork
+        reg_access(we, we ? ADDR_CTRL : ADDR_COEF_X, 0, 0, 0, data, aborted);
+        begin
+          @(posedge reg_req);
+          requested = $realtime;
+          @(posedge reg_ack);
+          if ($realtime - requested > latency) latency = $realtime - requested;
+        end
+      join
+    end
+
+    foreach (hold_cycles[h]) begin
+      for (int we = 0; we < 2; we++) begin
+        int addr = we ? ADDR_CTRL : ADDR_COEF_X;
+        for (int step = 0; 0.1 + 0.25 * step < latency + 5.0; step++) begin
+          bit answered;
+          reg_write(addr, we ? 32'h0 : 32'h0001_059D);
+          fork
+            reg_access(we, addr, 32'h1, 1, 0, data, aborted);
+            begin
+              @(posedge reg_req);
+              #(0.1 + 0.25 * step);
+              avoid_clock_edge();
+              answered = reg_ack || bfm_state != BFM_WAIT_ACK;
+              rst_n = 0;
+              #(hold_cycles[h] * period_ns + 0.05);
+              avoid_clock_edge();
+              rst_n = 1;
+            end
+          join
+          check(!aborted, $sformatf("%s of 0x%04h aborted around a compute reset", we ? "write" : "read", addr));
+          if (answered) acknowledged++;
+          else caught++;
+          reg_check(addr);
+        end
+      end
+    end
+    $display("note: %0d accesses caught by a compute reset, %0d acknowledged before it, acknowledge %0.3f ns after the request",
+             caught, acknowledged, latency);
+    require(caught > 0 && acknowledged > 0, "the compute resets did not fall on both sides of the acknowledge");
   endtask
 
   // Register reset alone while the compute domain runs rows and the servo
@@ -1970,6 +2043,56 @@ module ramie_ois_tb;
     overlapping_reset(1, 17.9);
     overlapping_reset(1, 31.3);
     read_all_registers();
+    reset_before_acknowledge();
+  endtask
+
+  // Register reset in the last register cycle before an acknowledge
+  // Each trial first times the access without a reset, then repeats it from an edge of the same parity, where the
+  // two clocks meet at nearly the same phase, and asserts the reset at one point of the register cycle that ends
+  // on the edge of the acknowledge. The compute side has then performed the access, and a write must read back.
+  task automatic reset_before_acknowledge();
+    bit [31:0] data;
+    bit aborted;
+    for (int k = 0; k < 42; k++) begin
+      bit we = k % 2;
+      int addr = we ? ADDR_ROLL_GAIN : ADDR_ID;
+      bit [31:0] value = 32'(16'(-100 - k));
+      real offset = k / 2 == 20 ? 4.997 : 0.003 + 0.25 * (k / 2);
+      int hold_cycles = k % 4 < 2 ? 4 : 9;
+      longint requested;
+      longint latency;
+
+      fork
+        reg_access(we, addr, 32'(16'(100 + k)), 1, 0, data, aborted);
+        begin
+          @(posedge reg_req);
+          requested = reg_cycle;
+          @(posedge reg_ack);
+          latency = reg_cycle - requested;
+        end
+      join
+      while ((reg_cycle + 1 - requested) % 2 != 0) @(negedge reg_clk);
+
+      fork
+        begin
+          reg_access(we, addr, value, 0, 0, data, aborted);
+          check(aborted, "access not given up at the register reset");
+          if (we) model.write(addr, value);
+          reg_check(addr);
+        end
+        begin
+          @(posedge reg_req);
+          #(5.0 * (latency - 1) + offset);
+          reg_rst_n = 0;
+          #0.001;
+          check(!reg_ack && reg_rdata == 0,
+                $sformatf("reg_ack %b reg_rdata %h at a register reset %0.3f ns before the acknowledge edge", reg_ack, reg_rdata,
+                          5.0 - offset));
+          #(5.0 * hold_cycles + 0.7);
+          reg_rst_n = 1;
+        end
+      join
+    end
   endtask
 
   // An ID read requested in the first register cycle after both resets have ended, timed from the later release
@@ -2273,7 +2396,7 @@ module ramie_ois_tb;
     longint at;
     int newest;
     longint roll_gain;
-    watchdog_cycles = 200_000;
+    watchdog_cycles = 260_000;
     power_on();
     program_residual(0);
     load_mesh_rows(0, 1, 0);
@@ -2433,6 +2556,48 @@ module ramie_ois_tb;
     log_rows(2018, 0);
     reg_check(ADDR_STATUS);
     require(rows_checked == 55, $sformatf("%0d of 55 rows checked", rows_checked));
+
+    // Four entries after a compute reset, 100 cycles apart, with angles 1,000 to 4,000 and only the angle gains set
+    compute_reset(8);
+    load_mesh_rows(5, 6, 0);
+    reg_write(ADDR_LENS_GAIN_X, 0);
+    reg_write(ADDR_LENS_GAIN_Y, 0);
+    reg_write(ADDR_ANGLE_GAIN_X, 16'(1024));
+    reg_write(ADDR_ANGLE_GAIN_Y, 16'(1024));
+    reg_write(ADDR_ROLL_GAIN, 0);
+    for (int k = 0; k < 4; k++) push_gyro({16'd0, 16'd1000, 16'd1000}, cycle + 20 + 100 * k);
+    wait_streams_idle();
+    span_rows();
+    require(rows_checked == 65, $sformatf("%0d of 65 rows checked", rows_checked));
+  endtask
+
+  // Exposure times about 2^31 cycles before and after the entries
+  // Each case gives the exposure time from one entry and the entry that the rule takes. Where d(e) changes sign
+  // between two entries because it wraps, the end tests still decide, and an exposure time just past 2^31 cycles
+  // from the oldest entry counts as on its other side.
+  task automatic span_rows();
+    longint half = longint'(1) << 31;
+    int anchors[10] = '{1, 0, 0, 3, 3, 0, 0, 0, 3, 3};
+    longint offsets[10] = '{-half - 50, -half + 1, -half, -half + 1, -half, half - 1, half, half + 1, half - 1, half};
+    int entries[10] = '{0, 0, 3, 0, 0, 3, 3, 0, 0, 0};
+    require(model.log_count() == 4 && model.log_entries[3].value[2] == 4000, "bench: the four entries are not logged");
+    foreach (anchors[k]) begin
+      longint blank_at = soonest() + 400;
+      bit [31:0] exposure = model.log_entries[anchors[k]].ts + 32'(offsets[k]);
+      bit [43:0] first_pixel;
+      reg_write(ADDR_EXPOSURE_DELAY, 32'(blank_at) - exposure);
+      wait_cycles(20);
+      schedule_blank(blank_at, 1000, EXPECT_TAKEN);
+      while (!ready_valid) @(negedge clk);
+      check(preparation_row.motion.value[2] == model.log_entries[entries[k]].value[2],
+            $sformatf("bench: the model takes angle %0d at e%0d %s %0d cycles, the rule takes e%0d", preparation_row.motion.value[2],
+                      anchors[k], offsets[k] < 0 ? "-" : "+", offsets[k] < 0 ? -offsets[k] : offsets[k], entries[k]));
+      schedule_start(soonest(), EXPECT_PREPARED);
+      wait_lines_idle();
+      first_pixel = stream_rows[0].pixel(0);
+      $display("note: exposure time ts(e%0d) %s %0d: values of e%0d, pixel 0 (%0d, %0d)", anchors[k], offsets[k] < 0 ? "-" : "+",
+               offsets[k] < 0 ? -offsets[k] : offsets[k], entries[k], $signed(first_pixel[21:0]), $signed(first_pixel[43:22]));
+    end
   endtask
 
   // Line timing from idle and the overrun rules
