@@ -162,6 +162,12 @@ can be in the way. The 170 cycles are reached by a row prepared at idle
 from a full log, with an exposure time that needs all eight search reads
 and such a mesh write, and leave 230 cycles of the 400 as margin.
 
+A row clamped at either end of the log needs no search and no divider, so
+its ``line_ready`` comes at most 104 cycles after its ``line_blank``. The
+slower case is the newest entry, for which the residual unit takes
+4 + 2 x 5 + 5 + 1 + 25 = 45 cycles (one cycle stands in for the divider),
+or 48 with all three reads late, against 114 in the table.
+
 Memories
 --------
 

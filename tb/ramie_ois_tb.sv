@@ -21,6 +21,7 @@ module ramie_ois_tb;
   localparam int START_DELAY_4K = 400;
   localparam int REG_TIMEOUT = 2000;
   localparam int QUIET_LIMIT = 400;
+  localparam int CLAMPED_READY_LIMIT = 104;
 
   // Ports
   logic                     clk = 0;
@@ -101,6 +102,8 @@ module ramie_ois_tb;
   bit     run_over = 0;
   longint max_first_pair = -1;
   longint max_warp_ready = -1;
+  longint max_clamped_ready = -1;
+  int     clamped_rows = 0;
   longint max_row_cycles_8k = -1;
 
   ramie_model model = new(2);
@@ -122,6 +125,9 @@ module ramie_ois_tb;
     if (max_first_pair >= 0) $display("FIGURE first_pair_cycles %0d", max_first_pair);
     if (max_warp_ready >= 0) $display("FIGURE warp_ready_cycles %0d", max_warp_ready);
     if (max_row_cycles_8k >= 0) $display("FIGURE row_cycles_8k %0d", max_row_cycles_8k);
+    if (clamped_rows > 0)
+      $display("note: %0d clamped rows, line_ready at most %0d cycles after line_blank, the bound is %0d",
+               clamped_rows, max_clamped_ready, CLAMPED_READY_LIMIT);
     $display("note: stream readies checked low in %0d cycles after %0d quiet cycles", quiet_checks, QUIET_LIMIT);
     $display("%s: %0d checks, %0d rows, %0d identity rows, %0d commands, %0d gyro and %0d Hall samples, %0d cycles",
              test_name, checks, rows_checked, identity_rows_checked, command_count, gyro_count, hall_count, cycle);
@@ -265,6 +271,8 @@ module ramie_ois_tb;
   bit          ready_low_seen = 0;
   bit          preparation_hang_reported = 0;
   warp_row     preparation_row;
+  int          preparation_end = 0;
+  int          preparation_entries = 0;
   mesh_image   preparation_mesh;
   mesh_write_t late_mesh_writes[$];
   bit          ready_valid = 0;
@@ -673,6 +681,14 @@ module ramie_ois_tb;
     int m;
     last_warp_ready = cycle - blank_cycle;
     if (last_warp_ready > max_warp_ready) max_warp_ready = last_warp_ready;
+    if (preparation_end != 0) begin
+      clamped_rows++;
+      if (last_warp_ready > max_clamped_ready) max_clamped_ready = last_warp_ready;
+      check(last_warp_ready <= CLAMPED_READY_LIMIT,
+            $sformatf("line_ready %0d cycles after line_blank of row %0d, clamped at the %s of %0d entries, the bound is %0d",
+                      last_warp_ready, preparation_row.row, preparation_end == 1 ? "oldest" : "newest",
+                      preparation_entries, CLAMPED_READY_LIMIT));
+    end
     ready_rows.delete();
     candidate = preparation_row.copy();
     candidate.build_warp(mesh);
@@ -805,6 +821,17 @@ module ramie_ois_tb;
     stream_state = STREAM_IDLE;
   endfunction
 
+  // Log end that the row takes without a search: 1 oldest, 2 newest, else 0
+  function automatic int clamped_end(bit [31:0] ts_blank);
+    int first = model.first_usable();
+    int last = model.log_count() - 1;
+    bit [31:0] t = ts_blank - model.exposure_delay();
+    if (last < 0) return 0;
+    if (signed'(model.log_entries[first].ts - t) >= 0) return 1;
+    if (signed'(model.log_entries[last].ts - t) <= 0) return 2;
+    return 0;
+  endfunction
+
   function automatic void monitor_line_blank(int expect_kind);
     if (preparing) begin
       model.blank_overrun = 1;
@@ -816,6 +843,8 @@ module ramie_ois_tb;
     if (write_in_flight(ADDR_EXPOSURE_DELAY, ADDR_RECIP_X)) fail("bench: row register write in flight at line_blank");
     last_row = line_row;
     preparation_row = model.prepare_row(line_row, cycle[31:0]);
+    preparation_end = clamped_end(cycle[31:0]);
+    preparation_entries = model.log_count() - model.first_usable();
     preparation_mesh = model.mesh.copy();
     late_mesh_writes.delete();
     preparing = 1;
@@ -2370,19 +2399,22 @@ module ramie_ois_tb;
     wait_streams_idle();
   endtask
 
-  // Rows before the oldest usable entry and between the two oldest, then across the SRAM wrap and between the newest
+  // Rows before the oldest usable entry and between the two oldest, then across the SRAM wrap and between the newest,
+  // and last one on the newest entry
   task automatic log_rows(int first_row, bit all_cases);
-    int cases = all_cases ? 4 : 2;
+    int cases = all_cases ? 5 : 3;
     for (int k = 0; k < cases; k++) begin
       longint blank_at = soonest() + 400;
+      int kind = (k == cases - 1) ? 4 : k;
       int count = model.log_count();
       int first = model.first_usable();
       int wrap = 511 - int'(model.log_total - count);
-      int index = (k == 1) ? first : (k == 2) ? wrap : count - 2;
+      int index = (kind == 1) ? first : (kind == 2) ? wrap : count - 2;
       longint gap = model.log_entries[index + 1].ts - model.log_entries[index].ts;
       bit [31:0] delay = blank_at - model.log_entries[index].ts - gap / 3;
-      if (k == 0) delay = blank_at - model.log_entries[first].ts + 50;
-      if (k == 2 && (wrap < first || wrap > count - 2)) fail("bench: the usable entries do not hold the SRAM wrap");
+      if (kind == 0) delay = blank_at - model.log_entries[first].ts + 50;
+      if (kind == 4) delay = blank_at - model.log_entries[count - 1].ts;
+      if (kind == 2 && (wrap < first || wrap > count - 2)) fail("bench: the usable entries do not hold the SRAM wrap");
       reg_write(ADDR_EXPOSURE_DELAY, delay);
       wait_cycles(20);
       schedule_blank(blank_at, first_row + k, EXPECT_TAKEN);
@@ -2543,19 +2575,19 @@ module ramie_ois_tb;
     fill_log(LOG_USABLE - int'(model.log_total));
     log_rows(2006, 0);
     fill_log(1);
-    log_rows(2008, 0);
+    log_rows(2009, 0);
     fill_log(LOG_DEPTH - int'(model.log_total));
     reg_check(ADDR_STATUS);
-    log_rows(2010, 0);
+    log_rows(2012, 0);
     fill_log(1);
     reg_check(ADDR_STATUS);
-    log_rows(2012, 0);
+    log_rows(2015, 0);
     fill_log(150);
-    log_rows(2014, 1);
+    log_rows(2018, 1);
     fill_log(300);
-    log_rows(2018, 0);
+    log_rows(2023, 0);
     reg_check(ADDR_STATUS);
-    require(rows_checked == 55, $sformatf("%0d of 55 rows checked", rows_checked));
+    require(rows_checked == 61, $sformatf("%0d of 61 rows checked", rows_checked));
 
     // Four entries after a compute reset, 100 cycles apart, with angles 1,000 to 4,000 and only the angle gains set
     compute_reset(8);
@@ -2568,7 +2600,7 @@ module ramie_ois_tb;
     for (int k = 0; k < 4; k++) push_gyro({16'd0, 16'd1000, 16'd1000}, cycle + 20 + 100 * k);
     wait_streams_idle();
     span_rows();
-    require(rows_checked == 65, $sformatf("%0d of 65 rows checked", rows_checked));
+    require(rows_checked == 71, $sformatf("%0d of 71 rows checked", rows_checked));
   endtask
 
   // Exposure times about 2^31 cycles before and after the entries
