@@ -21,7 +21,7 @@ classes = [
     ("remap lanes", "#3d9a3d", ("u_lineseq.g_lane[",)),
     ("register port and file", "#9467bd", ("u_regport.", "u_regfile.")),
     ("control", "#8c564b", ("u_lineseq.", "u_timebase.", "u_control_wake.", "u_gate_",
-                            "u_reset_sync.", "u_reg_reset_sync.")),
+                            "u_reset_sync.", "u_reg_reset_sync.", "u_reg_compute_reset_sync.")),
 ]
 neutral = len(classes)
 neutral_name = "clock tree, repair, fill, taps"

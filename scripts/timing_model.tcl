@@ -50,11 +50,20 @@ foreach port $data_inputs {
   foreach side {max min} {
     set ends [find_timing_paths -from $port -path_delay $side -group_path_count 50 -endpoint_path_count 1]
     if {![llength $ends]} continue
+    # An asynchronous input, bounded only by set_max_delay, may reach synchronizers of both clocks
+    # (rst_n does). Its check is then modelled on the clock of its worst path, the first end.
+    set bounded_only 1
+    foreach end $ends {
+      if {![$end is_path_delay]} {
+        set bounded_only 0
+      }
+    }
     foreach end $ends {
       set clock [get_property $end endpoint_clock]
       if {$clock eq "NULL" || $clock eq ""} continue
       set clock [get_name $clock]
       if {[dict exists $check_clock $name] && [dict get $check_clock $name] ne $clock} {
+        if {$bounded_only} continue
         error "$name is captured by [dict get $check_clock $name] and $clock; the model has one clock a port"
       }
       dict set check_clock $name $clock
