@@ -18,10 +18,7 @@ Views
 
 ``make views`` writes the hand-off set into ``build/flow/views/`` from the
 final database of the same build, and ``make views-check`` holds it to the
-netlist, the database and flat timing. For release 1.3, ``make eco-views``
-writes the same set into ``build/eco/views/`` from the ECO's database, and
-``make eco-lef-check`` holds its abstract equal to release 1.2's, byte for
-byte (run 37). The Liberty models are regenerated from the patched layout.
+netlist, the database and flat timing.
 
 ============================  ==================================================
 File                          Content
@@ -113,7 +110,7 @@ does not cross the block on M8.
 
 In sign-off the block's static drop is computed with every M9 strap held at
 the supply, as if the parent fed each strap along its length. It may be at most 2% of
-the supply on each rail and was 1.55% at SS in run 34 (9.74 mV, at the warp
+the supply on each rail and was 1.55% at SS in run 38 (9.74 mV, at the warp
 line's supply pins). The drop in the parent's grid up to the block's M9
 straps adds to it, so the parent's grid may take the SoC's static drop
 budget less the block's 2%.
@@ -138,17 +135,22 @@ the edge at the block's pin, with the constraints' driving cell on the pin:
 ===========  ======  =============  ============  ========  ========
 Clock        Corner  Earliest sink  Latest sink   Mean      Source
 ===========  ======  =============  ============  ========  ========
-``clk``      SS      244.4 ps       321.6 ps      285.6 ps  run 34
-``clk``      FF      150.8 ps       215.2 ps      181.7 ps  run 34
-``reg_clk``  SS      77.3 ps        141.5 ps      134.8 ps  run 34
-``reg_clk``  FF      40.5 ps        76.5 ps       72.5 ps   run 34
+``clk``      SS      265.1 ps       394.1 ps      306.6 ps  run 38
+``clk``      FF      156.2 ps       271.5 ps      195.1 ps  run 38
+``reg_clk``  SS      76.3 ps        141.2 ps      135.4 ps  run 38
+``reg_clk``  FF      40.3 ps        76.2 ps       72.7 ps   run 38
 ===========  ======  =============  ============  ========  ========
 
 These are late arrivals with the 5% on-chip variation derate, from ``make
-views-check``, over 6,386 compute sinks and 93 register-port sinks. The
+views-check``, over 6,391 compute sinks and 95 register-port sinks. The
 specification caps the compute clock's insertion delay at 350 ps and its
-skew at 80 ps at SS, which ``make clock-tree-check`` holds both on nominal
-arrivals (306.2 ps and 73.5 ps in run 34) and with the derate (321.6 ps).
+skew at 80 ps at SS, which ``make clock-tree-check`` holds on nominal
+arrivals and with the derate. Release 1.4 misses both: 375.3 ps (394.1 ps
+derated) and 122.8 ps in run 38, at the time base's upper count bits on the
+always-on branch and the residual branch's register feed. The same
+branches put ``u_residual.oldest[0]`` 60.1 ps after the mean clock arrival
+at SS, where the port budgets allow 45.5 ps. A parent that balances its
+tree against these figures must take the latest sink as it stands.
 
 Streams
 -------
@@ -287,46 +289,43 @@ are bypassed, so the reset pins act directly, and ``scan_en`` opens every clock
 gate. In functional operation the parent holds ``test_mode`` and
 ``scan_en`` low.
 
-The chains below are as the scan flush check traced them on release 1.3's
-final netlist (``make eco-scan-flush``, run 37). Chains 13 and 21 each hold
-one spare flop more than in release 1.2 (run 34):
+The chains below are as the scan flush check traced them on release 1.4's
+final netlist (``make scan-flush``, run 38):
 
 =====  =====  ===========  ========
 Chain  Flops  Clock        Output
 =====  =====  ===========  ========
-0      288    ``clk``      true
-1      255    ``clk``      inverted
-2      327    ``clk``      inverted
-3      245    ``clk``      inverted
-4      295    ``clk``      inverted
-5      277    ``clk``      inverted
-6      274    ``clk``      true
-7      274    ``clk``      true
-8      300    ``clk``      true
-9      275    ``clk``      inverted
-10     254    ``clk``      true
-11     256    ``clk``      true
-12     294    ``clk``      true
-13     318    ``clk``      inverted
-14     273    ``clk``      inverted
+0      276    ``clk``      true
+1      272    ``clk``      true
+2      289    ``clk``      inverted
+3      301    ``clk``      inverted
+4      282    ``clk``      true
+5      257    ``clk``      inverted
+6      284    ``clk``      true
+7      275    ``clk``      inverted
+8      269    ``clk``      inverted
+9      296    ``clk``      true
+10     264    ``clk``      true
+11     310    ``clk``      true
+12     285    ``clk``      inverted
+13     253    ``clk``      inverted
+14     309    ``clk``      inverted
 15     232    ``clk``      true
-16     289    ``clk``      inverted
-17     302    ``clk``      true
-18     268    ``clk``      true
-19     291    ``clk``      inverted
-20     248    ``clk``      true
-21     269    ``clk``      true
-22     274    ``clk``      true
+16     256    ``clk``      true
+17     290    ``clk``      true
+18     296    ``clk``      true
+19     275    ``clk``      inverted
+20     243    ``clk``      inverted
+21     289    ``clk``      inverted
+22     278    ``clk``      true
 23     91     ``reg_clk``  inverted
 =====  =====  ===========  ========
 
-Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. That is 6,469 flops,
-and the longest chain takes 327 shift cycles. Every flop of a chain
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. That is 6,472 flops,
+and the longest chain takes 310 shift cycles. Every flop of a chain
 inverts the data that it passes on, because the kit's scan flop has only an
 inverted output, so a chain of scan flops alone returns its input inverted
-when its length is odd; the patterns must allow for that. A spare flop
-passes its input on true, since its multiplexer inverts once more, so
-chains 13 and 21 keep the output sense that they had in release 1.2. In
+when its length is odd; the patterns must allow for that. In
 the scan mode every port is budgeted at 40% of the 10 ns test period. The
 timing models do not cover this mode, so scan timing at the parent is
 taken flat as well.
@@ -341,23 +340,23 @@ steady state. The specification judges them at SS, with TT beside them.
 =====  ==================  ========  ========  ===================  =====
 Load   Bench run           SS        TT        Share of 8K60 at SS  Limit
 =====  ==================  ========  ========  ===================  =====
-8K60   ``test=workload``   4.49 mW   5.27 mW   100%
-idle   ``test=idle``       0.64 mW   0.32 mW   14.18%               15%
-4K30   ``test=rec4k30``    1.12 mW   0.96 mW   25.03%               35%
+8K60   ``test=workload``   4.54 mW   5.30 mW   100%
+idle   ``test=idle``       0.70 mW   0.37 mW   15.42%               15%
+4K30   ``test=rec4k30``    1.18 mW   1.01 mW   26.03%               35%
 =====  ==================  ========  ========  ===================  =====
 
-All six figures are from ``make power-ratios`` on run 34's final database.
-Both ratios meet their limits at SS. The seven SRAMs come on top: 3.78 mW
-at 8K60, 0.91 mW at idle and 1.29 mW during 4K30 recording, by the kit's
-typical Liberty.
+All six figures are from ``make power-ratios`` on run 38's final database.
+The idle ratio misses its limit at SS in release 1.4, and the 4K30 ratio
+meets it. The seven SRAMs come on top: 3.78 mW at 8K60, 0.91 mW at idle and
+1.29 mW during 4K30 recording, by the kit's typical Liberty.
 
 Hold inside the block
 ---------------------
 
 Hold is repaired after the tree, after global routing and in the ECO on
 extracted parasitics, each time to the sign-off bar and no further. The
-worst hold slack inside the block is +2.8 ps at FF and +18.6 ps
-at SS (run 34), where release 1.1 kept +12.5 ps at FF. The parent
+worst hold slack inside the block is +2.0 ps at FF and +10.7 ps
+at SS (run 38), where release 1.1 kept +12.5 ps at FF. The parent
 should judge hold at the ports with the early models or flat, and assume
 no margin inside the block beyond that.
 
@@ -365,7 +364,7 @@ The hold buffers are the kit's delay cells HB1xp67 to HB4xp67. The
 platform bars every xp cell to ease congestion, and the flow frees these
 four for the hold repair steps alone. One HB4xp67 gives 48 ps at FF where
 BUFx2 took three, with the same two signal pins, so the block holds
-826 hold buffers against 5,933 in release 1.1. Global routing used
+954 hold buffers (run 38) against 5,933 in release 1.1. Global routing used
 19.85% of the resources with no overflow, against 19.62% before, and the
 detailed router ended with no violation in both (plan, Hold repair).
 An ECO that adds hold buffers should take the same cells.
@@ -408,12 +407,11 @@ both counted from 0 at the south-west corner of the core, holds the cells
 and the tie net ``spare_C_R_low``.
 
 The set is sized to 1% of the logic cells, spares and ties together. In
-release 1.2 (run 34), 62,481 logic cells at that point gave 50 groups of 12, that
-is 600 cells (0.96%), of which 550 are spares. The grid has 11 columns and 7
+release 1.4 (run 38), 62,359 logic cells at that point gave 50 groups of 12,
+that is 600 cells (0.96%), of which 550 are spares, all unused. The grid has 11 columns and 7
 rows at a pitch of 17.19 by 18.01 um, and 50 of its 77 points are clear of
 the SRAMs. That gives 11 spares in each clear grid cell of 310 um2, or 3.6
 spares per 100 um2 there and 2.3 per 100 um2 over the whole core.
-Legalization moved no spare more than 0.81 um from its grid position.
 
 The spare gates and the tie cells are dont_touch, so that repair neither
 resizes nor removes them. The spare flops are not, because the clock tree
@@ -423,16 +421,14 @@ leaves out every flop whose clock is still on a spare tie net. The spares
 count as cells in the SLVT share, and the spare flops as flops that no
 clock gate drives.
 
-Release 1.3 change
-------------------
+Register map revision
+---------------------
 
-Release 1.3 adds one status flag and a revision field to the register map,
-made in metal on release 1.2's layout with its spare cells. No cell was
-added, removed or moved, and the abstract is release 1.2's. The figures of
-this section are from run 37, the ECO built on run 34's database.
+Release 1.3 added one status flag and a revision field to the register
+map, and release 1.4 keeps them:
 
 ==========  ===========  ================================================
-Register    Bits         Release 1.3
+Register    Bits         Content
 ==========  ===========  ================================================
 ``CONFIG``  [7:4]        ``REVISION``, reads 1 (0 in releases 1.0 to 1.2),
                          so ``CONFIG`` reads 0x12 where it read 0x02
@@ -447,46 +443,6 @@ is 1, since in revision 0 the bit reads 0. The flag is cleared by writing
 ``STATUS`` from the cycle after ``act_valid`` rises for its computation, and
 the interface page gives the outcome of a clearing write that meets a
 computation.
-
-The change uses 18 spare cells of three groups, each beside the logic it
-joins. Each spare flop is a sink of the control branch's register feed, on
-the leaf net of its scan neighbours, and sits in a scan chain behind a
-multiplexer made of the group's AOI22 and an inverter on ``scan_en``. Its
-reset is a synchronous term of the register file's reset. Distances are
-from the spare's pin to the nearest pin of release 1.2's logic on the same
-net, in um.
-
-=====================  ==========================================  ===============================================  ========
-Spare                  Function                                    Nets joined                                      Distance
-=====================  ==========================================  ===============================================  ========
-``spare_5_6_nor2``     result valid (``sum_valid & sum_last``)     ``_001347_``, ``_006919_`` (the two flops' QN)   10.1
-``spare_5_6_aoi21``    out of range and not in reset               ``net807``, ``net805`` (compare), ``net1522``    7.3
-``spare_5_6_nand2``    next clamp state, inverted                  internal                                         -
-``spare_5_6_inv_a``    ``scan_en`` inverted                        ``net2691`` (``scan_en`` buffer)                 6.3
-``spare_5_6_aoi22``    scan multiplexer                            ``net2691``, ``_001347_`` (scan in)              4.7
-``spare_5_6_flop``     clamp register                              QN to ``product_valid`` SI and the flag          22.1
-``spare_4_4_nor2``     clearing write (write to ``STATUS``)        ``_011107_``, ``_052535_``                       4.1
-``spare_4_4_aoi21``    flag held unless cleared by bit 5           ``_011555_`` (write data bit 5)                  8.7
-``spare_4_4_inv_a``    clamp register, true                        ``eco_clamp_n`` from group 5_6                   34.6
-``spare_4_4_oai21``    next flag state, inverted, with reset       ``_007016_`` (reset copy, inverted)              10.9
-``spare_4_4_inv_b``    ``scan_en`` inverted                        ``net3863`` (``scan_en`` buffer)                 8.2
-``spare_4_4_aoi22``    scan multiplexer                            ``net3863``, ``_001283_`` (scan in)              6.1
-``spare_4_4_flop``     ``servo_saturated``                         QN to ``access_done`` SI and the read term       13.7
-``spare_4_3_inv_a``    low page and no coefficient word            ``_052476_``                                     16.4
-``spare_4_3_nor2``     address 0x0001                              ``net1041``, ``_011087_``                        19.1
-``spare_4_3_aoi21``    perform term of read data bit 4             ``_052479_``, to ``_107123_`` pin A              13.9
-``spare_4_3_nand2``    address 0x0003 selected, inverted           ``net1037``                                      8.9
-``spare_4_3_oai21``    outside-perform term of read data bit 5     ``_011074_``, to ``_107081_`` pin B              16.8
-=====================  ==========================================  ===============================================  ========
-
-The clamp register clocks on ``clknet_2_2__leaf_clock_registers_control_out``
-and the flag on ``clknet_2_0__leaf_clock_registers_control_out``, the
-register-feed leaves of the control branch that also clock their scan
-neighbours. The ten NAND2 gates on ``net805`` also take that net on pin A
-instead of pin B, to win back the delay of the clamp register's tap (the
-release notes give the figures). Of release 1.2's 550 spares, 532 are left:
-47 groups whole, and groups 5_6, 4_4 and 4_3 with the cells that the table
-does not name.
 
 Estimates
 ---------

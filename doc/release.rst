@@ -1,6 +1,99 @@
 Ramie-OIS releases
 ==================
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the whole block, built by ``make`` from the
+sources alone. Its register map is release 1.3's (``STATUS.servo_saturated``
+and ``CONFIG.REVISION``, which reads 1), now in the RTL, and it mends three
+faults that release 1.3 shows at the ports:
+
+=========================================  =========================================
+Fault in release 1.3                       Release 1.4
+=========================================  =========================================
+A register access that a compute reset     ``rst_n`` also has a reset synchronizer
+caught after the compute side had raised   on ``reg_clk``, which asserts with the
+its acknowledge, but before ``reg_ack``    pin and holds the acknowledge back, so
+rose, was acknowledged without being       ``reg_ack`` never rises while ``rst_n`` is
+performed again, and ``reg_ack`` could     low and the access is performed again
+rise while ``rst_n`` was low               after the release
+``reg_ack`` could rise, with read data,    ``reg_ack`` and ``reg_rdata`` are low from
+on the first edge of a register reset      the assertion of ``reg_rst_n``
+The residual unit's log search followed    the unit tests the oldest and the newest
+the first pair it read when the exposure   entry as the rule orders and searches only
+time lay 2^31 cycles or more from an       between them
+entry, ignoring the rule's end tests
+=========================================  =========================================
+
+A preparation makes up to two more log reads than before, and the plan
+derives at most 170 cycles from ``line_blank`` to ``line_ready`` for
+any legal input (the specification allows 400), and at most 104 for a row
+clamped at either end of the log. The bench checks both new rules and the
+register reset at every edge of the reset.
+
+Build
+~~~~~
+
+=========================  ===============================================
+Item                       Value
+=========================  ===============================================
+layout                     run 38: every stage built by ``make`` from an
+                           empty build folder with the stage inputs of
+                           commit 8f9f7ae
+sign-off command           SIGNOFF FAIL on ``clocks`` alone (port skew),
+                           27 checks passed, with ``--record`` from a clone
+                           of 8f9f7ae; the two clock misses and idle
+                           power are listed in ``signoff/pending``
+release bars               not run, since ``clocks`` fails
+our own checks             clock tree fails (insertion and skew) and power
+                           ratios fail (idle 15.42% of 8K60); cell shares,
+                           hold buffers, floorplan, four-state, scan flush,
+                           IR groups and views pass
+=========================  ===============================================
+
+Release 1.4 is therefore not signed off. The clock misses come from the
+routed clock wires of two branches, which add about 60 ps to what the tree
+stage and the placement estimate give, and the longer always-on branch
+nets also draw 25 uW more at idle (``runs/r38_release.rst``).
+
+Release 1.3 against 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's figures are from run 37 and release 1.4's from run 38, at
+SS, 0.63 V and 100 C unless a row names another corner.
+
+=====================================  ============================  ========================  ========================
+Target                                 Limit or goal                 Release 1.3               Release 1.4
+=====================================  ============================  ========================  ========================
+compute clock setup at SS              0.909 ns, 27 ps uncertainty   +4.9 ps                   +6.0 ps
+hold at FF and SS                      no violation                  +3.0, +18.6 ps            +2.0, +10.7 ps
+scan mode setup at SS                  10 ns test clock              +213.4 ps                 +400.7 ps
+port skew at SS, TT, FF                45.5 ps                       23.3, 21.5, 24.7 ps       60.1, 51.7, 46.9 ps
+clock-pin slew at TT                   60 ps                         50.8 ps                   40.6 ps
+insertion delay at SS                  350 ps                        306.4, 321.7 derated      375.3, 394.1 derated
+skew at SS                             80 ps                         73.6 ps                   122.8 ps
+static IR drop                         2% per rail                   1.55%                     1.55%
+DRC and LVS                            clean                         both pass                 both pass
+scan chains                            at most 500 flops             24, at most 327           24, at most 310
+flops behind clock gates               at least 90%                  98.7%                     98.6%
+SLVT share                             at most 28% of cells          1.7%                      2.0%
+8K60 standard-cell power               the base of the shares        4.49 mW                   4.54 mW
+idle standard-cell power               15% of 8K60                   0.64 mW, 14.19%           0.70 mW, 15.42% (over)
+4K30 standard-cell power               at most 35% of 8K60           1.13 mW, 25.03%           1.18 mW, 26.03%
+hold buffers                           none                          826                       954
+cells placed                           ceiling 100,000               65,506                    65,676
+cell area                              none                          8,532.0 um2               8,672.2 um2
+line and branch coverage               90% each                      99.5%, 99.2%              99.5%, 99.2%
+timing models against flat             within 5 ps, 2 ps better      -0.5 to +0.5 ps           -0.4 to +0.3 ps
+=====================================  ============================  ========================  ========================
+
+The setup, hold and power figures move as any new layout moves them. The
+preparation takes up to two more log reads, which the plan's budget of 170
+cycles covers, and the register port gains one reset synchronizer of two
+flops. The scan mode's worst setup path was not compared with release
+1.3's.
+
 Release 1.3
 -----------
 
@@ -10,7 +103,8 @@ Release 1.2's RTL, bench and flow scripts are unchanged, so the same build
 first makes release 1.2's layout again. The RTL and bench change is a
 patch that the build applies to a copy, and the ECO is a script on release
 1.2's final database with a sign-off configuration of its own (plan,
-Metal-only changes).
+Metal-only changes). The ``make`` targets named below belong to commit
+78ca44e, where its stages run.
 
 Build
 ~~~~~
@@ -267,7 +361,7 @@ clock-pin slew at TT                 60 ps                           52.3 ps
 insertion delay at SS                350 ps                          323.6 ps, 339.8 ps derated
 skew at SS                           80 ps                           75.0 ps
 line start to first pair             at most 14 cycles               10 cycles
-line blank to warp line ready        at most 400 cycles              at most 155 cycles
+line blank to warp line ready        at most 400 cycles              155 cycles in the bench
 8K row, first beat to last           3,840 cycles                    3,840 cycles
 outline and utilization              1.5 to 1, 54% at placement      core 189.11 x 126.09 um, 53.6%
 pins                                 line timing and coordinates     107 east, 255 west
@@ -510,7 +604,7 @@ Substitutions of 1.0
 .. |figure-insertion-ss| replace:: 319.2 ps nominal, 335.2 ps with the late derate
 .. |figure-skew-ss| replace:: 57.5 ps
 .. |figure-first-pair| replace:: 10 cycles
-.. |figure-warp-ready| replace:: at most 146 cycles
+.. |figure-warp-ready| replace:: 146 cycles in the bench
 .. |figure-row-cycles| replace:: 3,840 cycles
 .. |figure-outline| replace:: core 189.11 x 126.09 um, 54.0% at placement, 58.0% final
 .. |figure-pins| replace:: 107 east, 255 west
