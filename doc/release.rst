@@ -43,8 +43,10 @@ layout                     run 38: every stage built by ``make`` from an
                            commit 8f9f7ae
 sign-off command           SIGNOFF FAIL on ``clocks`` alone (port skew),
                            27 checks passed, with ``--record`` from a clone
-                           of 8f9f7ae; the two clock misses and idle
-                           power are listed in ``signoff/pending``
+                           of 8f9f7ae; SIGNOFF OPEN, 28 checks passed and
+                           ``clocks`` open, from the same clone at cc3be81
+                           with the miss listed; the two clock misses and
+                           idle power are listed in ``signoff/pending``
 release bars               not run, since ``clocks`` fails
 our own checks             clock tree fails (insertion and skew) and power
                            ratios fail (idle 15.42% of 8K60); cell shares,

@@ -389,7 +389,7 @@ decided something is beside this table.
      - 8,532 cells
      - r37_eco_release.rst
    * - 38
-     - release 1.4, a new layout with three port faults mended; make gds from an empty build folder (restarted at the floorplan twice: the outline guard, and the reset pins' test-mode paths to the register port's outputs); the command from a clone of 8f9f7ae with --record: SIGNOFF FAIL on clocks alone (port skew 60.1 ps); clock-tree check fails (375.3 ps, skew 122.8 ps); our other checks pass
+     - release 1.4, a new layout with three port faults mended; make gds from an empty build folder (restarted at the floorplan twice: the outline guard, and the reset pins' test-mode paths to the register port's outputs); the command from a clone of 8f9f7ae with --record: SIGNOFF FAIL on clocks alone (port skew 60.1 ps), SIGNOFF OPEN at cc3be81 with it pending; clock-tree check fails (375.3 ps, skew 122.8 ps); our other checks pass
      - +6.0 (func, sign-off)
      - 0
      - +2.0

@@ -125,6 +125,18 @@ and ``make clock-tree-check``:
    CLOCK TREE: skew 122.8 ps over 80 ps
    CLOCK TREE CHECK FAILED
 
+The port skew row first went into ``signoff/pending`` under the key
+``clocks``, which the command leaves to the project, since its own rows
+are keyed NAME:CHECK:ITEM; a run with it still gave SIGNOFF FAIL. Keyed
+``ramie_ois:clocks:port_skew/func/*/clk`` (commit cc3be81), the command
+gave:
+
+.. code-block:: text
+
+   OPEN  clocks       13 of 16 items passed, 1026 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN ramie_ois (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Every other check passed: setup +6.0 ps at SS, hold +2.0 ps at FF, DRC,
 LVS, IR drop 1.55%, electrical (where run 36 had failed), the bench,
 coverage and mutants. ``runs/excerpts/r38_signoff.txt`` has every check's

@@ -31,9 +31,11 @@ with extracted parasitics, setup at SS 0.63 V 100 C and hold at every
 corner. The views and the views check ran at commit 7a915eb, which mended
 the timing-model writer for an input that reaches both clocks.
 
-Release 1.4 is not signed off. The command gave SIGNOFF FAIL on `clocks`
-alone (27 checks passed; `runs/excerpts/r38_signoff.txt`): the port skew of
-one residual-branch register at SS. Our clock tree check fails on insertion
+Release 1.4 is not signed off. With `--record` the command gave SIGNOFF
+FAIL on `clocks` alone (27 checks passed; `runs/excerpts/r38_signoff.txt`):
+the port skew of one residual-branch register at SS. Run again at commit
+cc3be81 with that miss in `signoff/pending`, it gave SIGNOFF OPEN (28
+checks passed, `record` among them; open: `clocks`). Our clock tree check fails on insertion
 delay and skew, and our power check on idle power, 15.42% of 8K60 against
 15%. The clock misses have one cause, the routed clock wires of two
 branches. All three stand in `signoff/pending` with their figures. Every
@@ -83,8 +85,9 @@ hold, 4K30 power, IR drop, DRC and LVS among them.
 Open and weak points:
 
 - The compute clock's insertion delay, skew and port skew are missed
-  (`signoff/pending`, rows `clock-tree` and `clocks`). After the tree
-  stage the same check read 299.7 ps and 49.6 ps, and on the final
+  (`signoff/pending`, rows `clock-tree` and
+  `ramie_ois:clocks:port_skew/func/*/clk`). After the tree stage the same
+  check read 299.7 ps and 49.6 ps, and on the final
   database with the placement estimate 315.0 ps and 64.9 ps. The routed
   clock wires add about 60 ps on two branches: the wire into the always-on
   leaf gate of the time base's upper count takes 43 ps where the estimate
