@@ -33,8 +33,8 @@ PLACE_INPUTS := flow/load.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl const
 CTS_INPUTS := flow/load.tcl flow/cts.tcl flow/scan.tcl constraints/func.sdc
 CTS_REPAIR_INPUTS := flow/load.tcl flow/cts_repair.tcl constraints/func.sdc
 ROUTE_INPUTS := flow/load.tcl flow/route.tcl constraints/func.sdc
-ECO_INPUTS := flow/load.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_reroute.tcl constraints/func.sdc
-LEAKAGE_INPUTS := flow/load.tcl flow/leakage.tcl constraints/func.sdc
+ECO_INPUTS := flow/load.tcl flow/eco.tcl flow/clock_flavors.tcl flow/footprint.tcl flow/eco_hold.tcl flow/eco_reroute.tcl constraints/func.sdc
+LEAKAGE_INPUTS := flow/load.tcl flow/leakage.tcl flow/footprint.tcl constraints/func.sdc
 FINAL_INPUTS := flow/load.tcl flow/final.tcl constraints/func.sdc
 GDS_INPUTS := flow/gds.py
 

@@ -59,25 +59,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Clock pins over the slew bar
-# A few leaf buffers of the tree stand far from their registers (50 um in run 10), and
-# those clock pins missed the 60 ps bar at TT, where slew is wire-bound and reads within
-# 2 ps of SS. Each such group of pins gets a buffer of its own at its centroid, and the
-# repair below takes up the 15 to 20 ps that this adds to their clock.
-set slew_limit 55.0
-set late_pins {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $slew_limit} {
-    set iterm [sta::sta_to_db_pin $pin]
-    dict lappend late_pins [[$iterm getNet] getName] $pin
-  }
-}
-
-# Port registers toward the mean
-# Port budgets count from the mean clock arrival, and a port register may stand at most
-# 5% of the period from it. The always-on servo leaf reached 46 ps early at SS in run 13,
-# so port registers more than 36 ps early get a clock buffer of their own, one for each
-# leaf net, which moves them about 20 ps later.
+# Port registers
 set port_inputs [get_ports {gyro_valid gyro_data* hall_valid hall_data* act_ready line_blank line_row* line_start scan_in* rst_n}]
 set port_outputs [get_ports {gyro_ready hall_ready act_valid act_data* coord_* line_ready line_identity scan_out*}]
 set port_registers {}
@@ -91,6 +73,48 @@ foreach path [find_timing_paths -to $port_outputs -path_delay max -group_path_co
   }
 }
 
+# Clock pins over the slew bar
+# A few leaf buffers of the tree stand far from their registers (50 um in run 10), and
+# those clock pins missed the 60 ps bar at TT, where slew is wire-bound and reads within
+# 2 ps of SS. Each such group of pins gets a buffer of its own at its centroid, and the
+# repair below takes up the 15 to 20 ps that this adds to their clock.
+set slew_limit 55.0
+set late_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $slew_limit} {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend late_pins [[$iterm getNet] getName] $pin
+  }
+}
+# The buffers go in ahead of the flavors below, which then time the tree with them. Their
+# new nets have no wires until the reroute, which the flavors' margin covers, and the
+# timer's objects are looked up afresh after the insertion (pins kept across insert_buffer
+# crashed run 16).
+# A group has at most a few registers close together, so a BUFx6f serves, at half the
+# internal power of the BUFx12f of earlier runs: on the always-on branch one of those drew
+# 7.6 uW at idle in run 38.
+set slew_count 0
+dict for {name pins} $late_pins {
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins $pins -location [centroid $pins] \
+    -buffer_name clock_slew_$slew_count -net_name clock_slew_$slew_count
+  puts "ECO: [llength $pins] clock pins of $name over $slew_limit ps get clock_slew_$slew_count"
+  incr slew_count
+}
+
+source $::env(RAMIE_ROOT)/flow/clock_flavors.tcl
+# A flavor swap keeps the footprint and every wire, so only resized and new cells count as changed.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && ![dict exists $clock_flavor_resized $name]} {
+    dict set before $name [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+}
+
+# Port registers toward the mean
+# Port budgets count from the mean clock arrival, and a port register may stand at most
+# 5% of the period from it. The always-on servo leaf reached 46 ps early at SS in run 13,
+# so port registers more than 36 ps early get a clock buffer of their own, one for each
+# leaf net, which moves them about 20 ps later.
 set mean [mean_clock_arrival clk slow]
 set early_limit 36.0
 set early_pins {}
@@ -105,7 +129,7 @@ foreach inst $port_registers {
     if {![dict exists $arrivals clk slow]} continue
     set offset [expr {[sta::time_sta_ui [dict get $arrivals clk slow]] - $mean}]
     set net_name [[[sta::sta_to_db_pin $pin] getNet] getName]
-    if {$offset < -$early_limit && ![dict exists $late_pins $net_name]} {
+    if {$offset < -$early_limit && ![string match clock_slew_* $net_name]} {
       dict lappend early_pins $net_name $pin
       puts "ECO: port register $name at [format %.1f $offset] ps from the mean"
     }
@@ -113,21 +137,12 @@ foreach inst $port_registers {
 }
 puts "ECO: [dict size $checked] port registers, mean arrival [format %.1f $mean] ps at SS"
 
-# Both kinds of buffer go in once every pin is measured, since the timer's pin properties
-# were not safe to read after insert_buffer (a crash in run 16).
+# The port buffers go in once every port register is measured.
 set early_count 0
 dict for {name pins} $early_pins {
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -location [centroid $pins] \
     -buffer_name clock_port_$early_count -net_name clock_port_$early_count
   incr early_count
-}
-
-set slew_count 0
-dict for {name pins} $late_pins {
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location [centroid $pins] \
-    -buffer_name clock_slew_$slew_count -net_name clock_slew_$slew_count
-  puts "ECO: [llength $pins] clock pins of $name over $slew_limit ps get clock_slew_$slew_count"
-  incr slew_count
 }
 
 # Tie cells one a load
@@ -200,7 +215,7 @@ puts "ECO: $changed cells new, moved or resized"
 
 # Reroute
 source $::env(RAMIE_ROOT)/flow/eco_reroute.tcl
-reroute $before $tie_nets 1
+reroute $before [dict merge $tie_nets $clock_flavor_nets] 1
 
 report_to 5_3_eco_setup.txt { report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 }
 report_to 5_3_eco_hold.txt { report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 }

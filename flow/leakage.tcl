@@ -63,25 +63,8 @@ foreach vt {L R SL} {
 
 # Flavor pairs
 # A swap keeps every wire only where both masters have one size, site, pin set, pin shapes
-# and obstructions, so each pair in use is compared before it is allowed. The implant
-# layers are what sets the flavor apart, so those obstructions are left out.
-proc footprint {master} {
-  set shape [list [$master getWidth] [$master getHeight] [[$master getSite] getName]]
-  foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
-    lappend shape [$mterm getName] [$mterm getSigType] [$mterm getIoType]
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shape [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    if {[$layer getType] eq "IMPLANT"} continue
-    lappend shape [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
-  return $shape
-}
+# and obstructions, so each pair in use is compared before it is allowed.
+source $::env(RAMIE_ROOT)/flow/footprint.tcl
 
 # An SLVT cell may later take the LVT to RVT step too, so that pair is checked as well.
 set names {}
