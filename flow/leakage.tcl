@@ -279,11 +279,6 @@ proc short_ends {delay margin scope} {
   return $ends
 }
 
-set floors {}
-foreach {check delay margin scope} $checks {
-  dict set floors $check [short_ends $delay $margin $scope]
-  puts "Leakage: [dict size [dict get $floors $check]] $check endpoints under $margin ps"
-}
 
 # Each endpoint that ends under its floor, with its deficit, the cells of its worst path with
 # their delays, and the cells next to the path: every cell on a net of a path cell. Those
@@ -336,6 +331,74 @@ proc violations {} {
     }
   }
   return $found
+}
+
+# Setup short of the margins, by faster flavors
+# The ECO's repair times the nets of its new clock buffers without wires, and after its
+# reroute a few paths can end short of their margin: one endpoint at -8.0 ps and one at
+# +1.1 ps in run 39. Each cell on such a path with a faster flavor of the same footprint
+# takes it (RVT to LVT, LVT to SLVT), the cells of most delay first, until a fifth of their
+# delays covers the deficit, and the paths are timed again, up to eight times. A pass that
+# takes hold below its margin, or below where it stood, at either corner is undone, and
+# the phase stops there. What is still short then keeps its slack as a floor below.
+proc faster_master {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem flavor]} {
+    return ""
+  }
+  set target [$::db findMaster $stem[dict get {R L L SL} $flavor]]
+  if {$target eq "NULL" || [footprint $master] ne [footprint $target]} {
+    return ""
+  }
+  return $target
+}
+
+proc worst_hold {} {
+  expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}
+}
+
+set floors [dict create registers {} inputs {} outputs {} hold {}]
+set hold_start [worst_hold]
+set setup_swaps {}
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set failing [lmap violation [violations] {expr {[lindex $violation 0] eq "max" ? $violation : [continue]}}]
+  if {[llength $failing] == 0} break
+  set pass_swaps {}
+  foreach violation $failing {
+    lassign $violation delay end_pin deficit cells neighbors
+    set gain 0.0
+    foreach entry [lsort -real -decreasing -index 1 [lmap {name cell_delay} $cells {list $name $cell_delay}]] {
+      if {$gain >= $deficit} break
+      lassign $entry name cell_delay
+      if {![dict exists $candidates $name] || [dict exists $pass_swaps $name]} continue
+      set inst [lindex [dict get $candidates $name] 0]
+      set target [faster_master $inst]
+      if {$target eq ""} continue
+      dict set pass_swaps $name [list $inst [$inst getMaster]]
+      $inst swapMaster $target
+      set gain [expr {$gain + 0.2 * $cell_delay}]
+    }
+  }
+  set hold_now [worst_hold]
+  if {$hold_now < min($hold_margin, $hold_start)} {
+    dict for {name entry} $pass_swaps {
+      lassign $entry inst master
+      $inst swapMaster $master
+    }
+    puts [format "Leakage: setup pass %d undone, hold would be %.1f ps" $pass $hold_now]
+    break
+  }
+  dict for {name entry} $pass_swaps {
+    lappend setup_swaps [list $name [[lindex $entry 1] getName] [[[lindex $entry 0] getMaster] getName]]
+  }
+  puts [format "Leakage: setup pass %d, %d endpoints short, %d cells one flavor faster, %s" $pass [llength $failing] [dict size $pass_swaps] [worst_slacks]]
+}
+puts "Leakage: [llength $setup_swaps] cells made faster for setup"
+
+set floors {}
+foreach {check delay margin scope} $checks {
+  dict set floors $check [short_ends $delay $margin $scope]
+  puts "Leakage: [dict size [dict get $floors $check]] $check endpoints under $margin ps"
 }
 
 # Drivers of the pins over their slew or capacitance limit
