@@ -398,3 +398,13 @@ decided something is beside this table.
      - 65,676
      - 8,672 cells
      - r38_release.rst
+   * - 39
+     - release 1.4, the ECO stage times the clock tree again on the routed wires (flavors, one larger buffer, four leaf buffers through a new buffer); run 38's stages to the detailed route kept, ECO to GDS by make; SIGNOFF PASS with --record (28 checks) and with --release; every check of ours passes (clock tree 324.6 ps, skew 65.3 ps; idle 14.96%)
+     - +6.0 (func, sign-off)
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 65,663
+     - 8,670 cells
+     - r39_release.rst
