@@ -110,7 +110,7 @@ does not cross the block on M8.
 
 In sign-off the block's static drop is computed with every M9 strap held at
 the supply, as if the parent fed each strap along its length. It may be at most 2% of
-the supply on each rail and was 1.55% at SS in run 38 (9.74 mV, at the warp
+the supply on each rail and was 1.55% at SS in run 39 (9.74 mV, at the warp
 line's supply pins). The drop in the parent's grid up to the block's M9
 straps adds to it, so the parent's grid may take the SoC's static drop
 budget less the block's 2%.
@@ -135,22 +135,20 @@ the edge at the block's pin, with the constraints' driving cell on the pin:
 ===========  ======  =============  ============  ========  ========
 Clock        Corner  Earliest sink  Latest sink   Mean      Source
 ===========  ======  =============  ============  ========  ========
-``clk``      SS      265.1 ps       394.1 ps      306.6 ps  run 38
-``clk``      FF      156.2 ps       271.5 ps      195.1 ps  run 38
-``reg_clk``  SS      76.3 ps        141.2 ps      135.4 ps  run 38
-``reg_clk``  FF      40.3 ps        76.2 ps       72.7 ps   run 38
+``clk``      SS      272.3 ps       340.8 ps      308.5 ps  run 39
+``clk``      FF      155.3 ps       235.4 ps      195.5 ps  run 39
+``reg_clk``  SS      76.4 ps        141.1 ps      135.5 ps  run 39
+``reg_clk``  FF      40.3 ps        76.2 ps       72.8 ps   run 39
 ===========  ======  =============  ============  ========  ========
 
 These are late arrivals with the 5% on-chip variation derate, from ``make
 views-check``, over 6,391 compute sinks and 95 register-port sinks. The
 specification caps the compute clock's insertion delay at 350 ps and its
 skew at 80 ps at SS, which ``make clock-tree-check`` holds on nominal
-arrivals and with the derate. Release 1.4 misses both: 375.3 ps (394.1 ps
-derated) and 122.8 ps in run 38, at the time base's upper count bits on the
-always-on branch and the residual branch's register feed. The same
-branches put ``u_residual.oldest[0]`` 60.1 ps after the mean clock arrival
-at SS, where the port budgets allow 45.5 ps. A parent that balances its
-tree against these figures must take the latest sink as it stands.
+arrivals and with the derate: 324.6 ps (340.8 ps derated) and 65.3 ps in
+run 39. The port register furthest from the mean clock arrival is
+``u_residual.oldest[0]``, 32.1 ps after it at SS, where the port budgets
+allow 45.5 ps.
 
 Streams
 -------
@@ -290,7 +288,7 @@ gate. In functional operation the parent holds ``test_mode`` and
 ``scan_en`` low.
 
 The chains below are as the scan flush check traced them on release 1.4's
-final netlist (``make scan-flush``, run 38):
+final netlist (``make scan-flush``, run 39):
 
 =====  =====  ===========  ========
 Chain  Flops  Clock        Output
@@ -340,14 +338,13 @@ steady state. The specification judges them at SS, with TT beside them.
 =====  ==================  ========  ========  ===================  =====
 Load   Bench run           SS        TT        Share of 8K60 at SS  Limit
 =====  ==================  ========  ========  ===================  =====
-8K60   ``test=workload``   4.54 mW   5.30 mW   100%
-idle   ``test=idle``       0.70 mW   0.37 mW   15.42%               15%
-4K30   ``test=rec4k30``    1.18 mW   1.01 mW   26.03%               35%
+8K60   ``test=workload``   4.52 mW   5.30 mW   100%
+idle   ``test=idle``       0.68 mW   0.36 mW   14.96%               15%
+4K30   ``test=rec4k30``    1.16 mW   1.00 mW   25.67%               35%
 =====  ==================  ========  ========  ===================  =====
 
-All six figures are from ``make power-ratios`` on run 38's final database.
-The idle ratio misses its limit at SS in release 1.4, and the 4K30 ratio
-meets it. The seven SRAMs come on top: 3.78 mW at 8K60, 0.91 mW at idle and
+All six figures are from ``make power-ratios`` on run 39's final database.
+Both ratios meet their limits at SS in release 1.4, idle by 0.04 points. The seven SRAMs come on top: 3.78 mW at 8K60, 0.91 mW at idle and
 1.29 mW during 4K30 recording, by the kit's typical Liberty.
 
 Hold inside the block
@@ -355,8 +352,8 @@ Hold inside the block
 
 Hold is repaired after the tree, after global routing and in the ECO on
 extracted parasitics, each time to the sign-off bar and no further. The
-worst hold slack inside the block is +2.0 ps at FF and +10.7 ps
-at SS (run 38), where release 1.1 kept +12.5 ps at FF. The parent
+worst hold slack inside the block is +2.2 ps at FF and +14.7 ps
+at SS (run 39), where release 1.1 kept +12.5 ps at FF. The parent
 should judge hold at the ports with the early models or flat, and assume
 no margin inside the block beyond that.
 
@@ -364,7 +361,7 @@ The hold buffers are the kit's delay cells HB1xp67 to HB4xp67. The
 platform bars every xp cell to ease congestion, and the flow frees these
 four for the hold repair steps alone. One HB4xp67 gives 48 ps at FF where
 BUFx2 took three, with the same two signal pins, so the block holds
-954 hold buffers (run 38) against 5,933 in release 1.1. Global routing used
+940 hold buffers (run 39) against 5,933 in release 1.1. Global routing used
 19.85% of the resources with no overflow, against 19.62% before, and the
 detailed router ended with no violation in both (plan, Hold repair).
 An ECO that adds hold buffers should take the same cells.
@@ -407,7 +404,7 @@ both counted from 0 at the south-west corner of the core, holds the cells
 and the tie net ``spare_C_R_low``.
 
 The set is sized to 1% of the logic cells, spares and ties together. In
-release 1.4 (run 38), 62,359 logic cells at that point gave 50 groups of 12,
+release 1.4 (placed in run 38, kept in run 39), 62,359 logic cells at that point gave 50 groups of 12,
 that is 600 cells (0.96%), of which 550 are spares, all unused. The grid has 11 columns and 7
 rows at a pitch of 17.19 by 18.01 um, and 50 of its 77 points are clear of
 the SRAMs. That gives 11 spares in each clear grid cell of 310 um2, or 3.6

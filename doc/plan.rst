@@ -367,6 +367,40 @@ the routed tree ended at 319 ps nominal at SS (335 ps with the 5% late
 derate) and 58 ps of skew. The cap is judged on the nominal figure, which
 leaves about 30 ps, and about 15 ps with the derate.
 
+The tree stage balances on placement estimates, and the routed wires can
+outgrow them wherever a tree net's loads lie on both sides of an SRAM: the
+router takes such a wire round the SRAM's end. So the ECO stage times every
+branch again on the extracted wires, and bounds the latest sink at 336 ps
+with the 5% late derate and a port register at 38 ps past the mean
+arrival, 14 ps and 7.5 ps inside the caps for the reroute that follows:
+
+- the lowest clock cell on a late sink's path that has a faster flavor of
+  the same footprint takes it (RVT to LVT to SLVT), which moves no wire, as
+  long as no sink below it comes within 15 ps of the early bound, 80 ps
+  before the late one;
+- where no flavor is left, a buffer goes one size up only if that makes
+  the latest sink below its driver earlier, since the larger input loads
+  the driver;
+- a tree buffer still late then takes its clock through a new BUFx6f RVT
+  from another buffer's net behind the same clock gates, within 60 um, with
+  no SRAM in between, the one that moves its sinks least into the bound;
+  buffers that take one source and lie within 40 um of each other share
+  the new buffer;
+- every SLVT clock cell but the trunk and the root gates whose sinks then
+  end at least 16 ps inside the bound goes to LVT for its leakage, and back
+  if a sink below it comes within 12 ps of the bound.
+
+On run 38's routed database the latest sink was 387.0 ps with the derate.
+The flavors took it to 364.0 ps, where the residual branch's register feed
+set it: that feed reaches four of its eight leaf buffers across an SRAM.
+Those four then took their clock from the residual branch tree east of the
+SRAM through one new buffer, and the tree was estimated at 335.8 ps before
+the reroute (run 39), after 88 flavor steps, one larger buffer and 34 SLVT
+cells to LVT. On the final database the routed tree ends at 324.6 ps
+nominal at SS (340.8 ps with the derate) with 65.3 ps of skew. The ECO's
+slew buffers, one BUFx6f at the centroid of each leaf's pins over 55 ps,
+go in before this, so that the tree is timed with them.
+
 Hold repair
 ~~~~~~~~~~~
 

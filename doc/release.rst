@@ -38,54 +38,53 @@ Build
 =========================  ===============================================
 Item                       Value
 =========================  ===============================================
-layout                     run 38: every stage built by ``make`` from an
-                           empty build folder with the stage inputs of
-                           commit 8f9f7ae
-sign-off command           SIGNOFF FAIL on ``clocks`` alone (port skew),
-                           27 checks passed, with ``--record`` from a clone
-                           of 8f9f7ae; SIGNOFF OPEN, 28 checks passed and
-                           ``clocks`` open, from the same clone at cc3be81
-                           with the miss listed; the two clock misses and
-                           idle power are listed in ``signoff/pending``
-release bars               not run, since ``clocks`` fails
-our own checks             clock tree fails (insertion and skew) and power
-                           ratios fail (idle 15.42% of 8K60); cell shares,
-                           hold buffers, floorplan, four-state, scan flush,
-                           IR groups and views pass
+layout                     run 39: synthesis to detailed route as ``make``
+                           built them from an empty build folder in run 38
+                           (inputs unchanged), then the ECO, leakage,
+                           final and GDS stages by ``make`` with the stage
+                           inputs of commit 22687b9
+sign-off command           SIGNOFF PASS, 28 checks, with ``--record`` from
+                           a clone of 0f87201 with ``signoff/pending``
+                           empty and the locked limits compared
+release bars               SIGNOFF PASS, 29 checks, ``signoff run
+                           --release`` on the same build
+our own checks             clock tree, cell shares, hold buffers,
+                           floorplan, four-state, scan flush, power
+                           ratios, IR groups and views all pass
 =========================  ===============================================
 
-Release 1.4 is therefore not signed off. The clock misses come from the
-routed clock wires of two branches, which add about 60 ps to what the tree
-stage and the placement estimate give, and the longer always-on branch
-nets also draw 25 uW more at idle (``runs/r38_release.rst``).
+The ECO stage times the compute clock tree again on the extracted wires
+before its repair: run 38's routed wires round the SRAMs had put the
+latest sinks 60 ps past the tree stage's estimate (plan, Clock tree, and
+``runs/r39_release.rst``).
 
 Release 1.3 against 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3's figures are from run 37 and release 1.4's from run 38, at
+Release 1.3's figures are from run 37 and release 1.4's from run 39, at
 SS, 0.63 V and 100 C unless a row names another corner.
 
 =====================================  ============================  ========================  ========================
 Target                                 Limit or goal                 Release 1.3               Release 1.4
 =====================================  ============================  ========================  ========================
 compute clock setup at SS              0.909 ns, 27 ps uncertainty   +4.9 ps                   +6.0 ps
-hold at FF and SS                      no violation                  +3.0, +18.6 ps            +2.0, +10.7 ps
-scan mode setup at SS                  10 ns test clock              +213.4 ps                 +400.7 ps
-port skew at SS, TT, FF                45.5 ps                       23.3, 21.5, 24.7 ps       60.1, 51.7, 46.9 ps
-clock-pin slew at TT                   60 ps                         50.8 ps                   40.6 ps
-insertion delay at SS                  350 ps                        306.4, 321.7 derated      375.3, 394.1 derated
-skew at SS                             80 ps                         73.6 ps                   122.8 ps
+hold at FF and SS                      no violation                  +3.0, +18.6 ps            +2.2, +14.7 ps
+scan mode setup at SS                  10 ns test clock              +213.4 ps                 +422.0 ps
+port skew at SS, TT, FF                45.5 ps                       23.3, 21.5, 24.7 ps       32.1, 36.2, 38.5 ps
+clock-pin slew at TT                   60 ps                         50.8 ps                   41.4 ps
+insertion delay at SS                  350 ps                        306.4, 321.7 derated      324.6, 340.8 derated
+skew at SS                             80 ps                         73.6 ps                   65.3 ps
 static IR drop                         2% per rail                   1.55%                     1.55%
 DRC and LVS                            clean                         both pass                 both pass
 scan chains                            at most 500 flops             24, at most 327           24, at most 310
 flops behind clock gates               at least 90%                  98.7%                     98.6%
-SLVT share                             at most 28% of cells          1.7%                      2.0%
-8K60 standard-cell power               the base of the shares        4.49 mW                   4.54 mW
-idle standard-cell power               15% of 8K60                   0.64 mW, 14.19%           0.70 mW, 15.42% (over)
-4K30 standard-cell power               at most 35% of 8K60           1.13 mW, 25.03%           1.18 mW, 26.03%
-hold buffers                           none                          826                       954
-cells placed                           ceiling 100,000               65,506                    65,676
-cell area                              none                          8,532.0 um2               8,672.2 um2
+SLVT share                             at most 28% of cells          1.7%                      1.6%
+8K60 standard-cell power               the base of the shares        4.49 mW                   4.52 mW
+idle standard-cell power               15% of 8K60                   0.64 mW, 14.19%           0.68 mW, 14.96%
+4K30 standard-cell power               at most 35% of 8K60           1.13 mW, 25.03%           1.16 mW, 25.67%
+hold buffers                           none                          826                       940
+cells placed                           ceiling 100,000               65,506                    65,663
+cell area                              none                          8,532.0 um2               8,669.5 um2
 line and branch coverage               90% each                      99.5%, 99.2%              99.5%, 99.2%
 timing models against flat             within 5 ps, 2 ps better      -0.5 to +0.5 ps           -0.4 to +0.3 ps
 =====================================  ============================  ========================  ========================

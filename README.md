@@ -10,7 +10,7 @@ one flat ASAP7 macro at 1.1 GHz with seven SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-Release 1.4's final database (run 38), drawn by `make picture`: standard
+Release 1.4's final database (run 39), drawn by `make picture`: standard
 cells coloured by unit (gates without a unit name take the unit of most of
 their neighbours), SRAMs outlined and named, ports marked on the edges.
 
@@ -24,48 +24,45 @@ acknowledged, `reg_ack` and `reg_rdata` are low from the assertion of a
 register reset, and the residual unit applies the rule's tests of the
 oldest and the newest log entry before its search (`doc/release.rst`).
 
-Every figure below is from run 38 in `runs/`: every stage built by `make`
-from an empty build folder, then the command and our checks on that build
-from a clone of commit 8f9f7ae, whose stage inputs are those of the build,
-with extracted parasitics, setup at SS 0.63 V 100 C and hold at every
-corner. The views and the views check ran at commit 7a915eb, which mended
-the timing-model writer for an input that reaches both clocks.
+Every figure below is from run 39 in `runs/`, on one build: the stages
+from synthesis to the detailed route as `make` built them from an empty
+build folder in run 38, whose inputs are unchanged, and the ECO, leakage,
+final and GDS stages built again by `make` with the stage inputs of commit
+22687b9. The ECO stage now times the compute clock tree again on the
+routed wires (plan, Clock tree). The command and our checks ran on that
+build from a clone of commit 0f87201, with extracted parasitics, setup at
+SS 0.63 V 100 C and hold at every corner.
 
-Release 1.4 is not signed off. With `--record` the command gave SIGNOFF
-FAIL on `clocks` alone (27 checks passed; `runs/excerpts/r38_signoff.txt`):
-the port skew of one residual-branch register at SS. Run again at commit
-cc3be81 with that miss in `signoff/pending`, it gave SIGNOFF OPEN (28
-checks passed, `record` among them; open: `clocks`). Our clock tree check fails on insertion
-delay and skew, and our power check on idle power, 15.42% of 8K60 against
-15%. The clock misses have one cause, the routed clock wires of two
-branches. All three stand in `signoff/pending` with their figures. Every
-other check of ours passes (`runs/excerpts/r38_own_checks.txt`).
+Release 1.4 is signed off: the command gave SIGNOFF PASS with `--record`
+(28 checks passed) and with `--release` (29 checks passed, `record` among them), and every check
+of ours passes (`runs/excerpts/r39_signoff.txt`,
+`runs/excerpts/r39_own_checks.txt`). `signoff/pending` is empty.
 
 | Target | Limit | Release 1.4 | Source |
 |---|---|---|---|
-| compute clock at SS | 0.909 ns, 27 ps setup uncertainty | +6.0 ps | run 38, sign-off |
-| hold at every corner | no violation | +2.0 ps at FF, +5.7 ps at TT, +10.7 ps at SS | run 38, sign-off |
-| register clock at SS | 5 ns, 150 ps uncertainty | met | run 38, sign-off |
-| scan mode at SS | 10 ns test clock | setup +400.7 ps | run 38, sign-off |
-| port skew at port registers | 45.5 ps from the mean | **missed**: 60.1 ps at SS, 51.7 ps at TT, 46.9 ps at FF, at `u_residual.oldest[0]` | run 38, sign-off |
-| clock-pin slew at TT | 60 ps | 40.6 ps | run 38, sign-off |
-| insertion delay and skew at SS | 350 ps and 80 ps | **missed**: 375.3 ps (394.1 ps with the 5% late derate), skew 122.8 ps | run 38, `make clock-tree-check` |
-| line start to first pair | at most 14 cycles | 10 | run 38, bench |
-| line blank to warp line ready | at most 400 cycles | at most 170 by the plan's budget, 167 in the bench | run 38, bench |
-| 8K row, first to last beat | 3,840 cycles | 3,840 | run 38, bench, `test=workload` |
-| outline and utilization | 1.5 to 1, 54%, die at most 25,300 um2 | core 189.11 x 126.09 um, die 25,225 um2, 53.4% at the start of placement | run 38, sign-off and `make ci-floorplan` |
-| pins | coordinates and line timing east, rest west | 107 east, 255 west | run 38, `make ci-floorplan`, `make views-check` |
-| layers | signals M1 to M7, supplies M8 and M9 | signals M2 to M7, supplies on M8 and M9 | run 38, sign-off |
-| scan | chains of at most 500 flops | 24 chains, at most 310 flops, all flushed | run 38, `make scan-flush` |
-| flops behind clock gates | at least 90% | 98.6% | run 38, `make cell-shares` |
-| SLVT share | at most 28% of cells | 2.0% | run 38, `make cell-shares` |
-| cells | about 50,000 placed | 65,676 placed | run 38, sign-off |
-| static IR drop at SS | 2% per rail | 1.55% (SRAM groups at most 1.55%) | run 38, sign-off, `make ir-groups` |
-| DRC and LVS | clean | both pass | run 38, sign-off |
-| 8K60 standard-cell power at SS | the base of the shares | 4.54 mW | run 38, `make power-ratios` |
-| idle power at SS | at most 15% of 8K60 | **missed**: 0.70 mW, 15.42% | run 38, `make power-ratios` |
-| 4K30 power at SS | at most 35% of 8K60 | 1.18 mW, 26.03% | run 38, `make power-ratios` |
-| timing models against flat timing | within 5 ps, at most 2 ps better, every port | -0.4 to +0.3 ps | run 38, `make views-check` |
+| compute clock at SS | 0.909 ns, 27 ps setup uncertainty | +6.0 ps | run 39, sign-off |
+| hold at every corner | no violation | +2.2 ps at FF, +8.6 ps at TT, +14.7 ps at SS | run 39, sign-off |
+| register clock at SS | 5 ns, 150 ps uncertainty | met | run 39, sign-off |
+| scan mode at SS | 10 ns test clock | setup +422.0 ps | run 39, sign-off |
+| port skew at port registers | 45.5 ps from the mean | 32.1 ps at SS, 36.2 ps at TT, 38.5 ps at FF, at `u_residual.oldest[0]` | run 39, sign-off |
+| clock-pin slew at TT | 60 ps | 41.4 ps | run 39, sign-off |
+| insertion delay and skew at SS | 350 ps and 80 ps | 324.6 ps (340.8 ps with the 5% late derate), skew 65.3 ps | run 39, `make clock-tree-check` |
+| line start to first pair | at most 14 cycles | 10 | run 39, bench |
+| line blank to warp line ready | at most 400 cycles | at most 170 by the plan's budget, 167 in the bench | run 39, bench |
+| 8K row, first to last beat | 3,840 cycles | 3,840 | run 39, bench, `test=workload` |
+| outline and utilization | 1.5 to 1, 54%, die at most 25,300 um2 | core 189.11 x 126.09 um, die 25,225 um2, 53.4% at the start of placement | run 39, sign-off and `make ci-floorplan` |
+| pins | coordinates and line timing east, rest west | 107 east, 255 west | run 39, `make ci-floorplan`, `make views-check` |
+| layers | signals M1 to M7, supplies M8 and M9 | signals M2 to M7, supplies on M8 and M9 | run 39, sign-off |
+| scan | chains of at most 500 flops | 24 chains, at most 310 flops, all flushed | run 39, `make scan-flush` |
+| flops behind clock gates | at least 90% | 98.6% | run 39, `make cell-shares` |
+| SLVT share | at most 28% of cells | 1.6% | run 39, `make cell-shares` |
+| cells | about 50,000 placed | 65,663 placed | run 39, sign-off |
+| static IR drop at SS | 2% per rail | 1.55% (SRAM groups at most 1.55%) | run 39, sign-off, `make ir-groups` |
+| DRC and LVS | clean | both pass | run 39, sign-off |
+| 8K60 standard-cell power at SS | the base of the shares | 4.52 mW | run 39, `make power-ratios` |
+| idle power at SS | at most 15% of 8K60 | 0.68 mW, 14.96% | run 39, `make power-ratios` |
+| 4K30 power at SS | at most 35% of 8K60 | 1.16 mW, 25.67% | run 39, `make power-ratios` |
+| timing models against flat timing | within 5 ps, at most 2 ps better, every port | -0.4 to +0.3 ps | run 39, `make views-check` |
 
 Each power figure comes from the activity of its own bench run on the final
 netlist, with extracted parasitics. SRAM timing and the SRAMs' share of the
@@ -78,30 +75,19 @@ beside 1.3 for every target.
 Closed: the specification, the reference model, the full RTL with two
 remap lanes and its twelve-run bench (99.5% line and 99.2% branch coverage,
 every mutant caught but two proven equivalent), the constraints for both
-modes, and the flow from synthesis to the GDS and the hand-off views. On
-run 38 every target passes but the clock tree's and idle power: setup,
-hold, 4K30 power, IR drop, DRC and LVS among them.
+modes, the flow from synthesis to the GDS and the hand-off views, and
+release 1.4's sign-off on run 39: every target above is met.
 
 Open and weak points:
 
-- The compute clock's insertion delay, skew and port skew are missed
-  (`signoff/pending`, rows `clock-tree` and
-  `ramie_ois:clocks:port_skew/func/*/clk`). After the tree stage the same
-  check read 299.7 ps and 49.6 ps, and on the final
-  database with the placement estimate 315.0 ps and 64.9 ps. The routed
-  clock wires add about 60 ps on two branches: the wire into the always-on
-  leaf gate of the time base's upper count takes 43 ps where the estimate
-  gave 11 ps, and the residual branch's register feed, which spans both of
-  the residual unit's regions, gains 20 to 25 ps a level. The ECO stage's
-  slew buffers on those leaves add their own cell. The next step is a tree
-  that bounds these branch wires, from the tree stage on (about 3.5 hours
-  to the GDS).
-- Idle power is 15.42% of 8K60 at SS, over the specification's 15%
-  (`signoff/pending`, row `power-ratios`). Against release 1.2's 14.18%,
-  the always-on clock tree draws 119.5 uW at idle where it drew 94.0 uW,
-  the same long always-on branch nets as above, and the combinational
-  cells 350.7 uW where they drew 316.2 uW, nearly all of it leakage.
-- Hold inside the block is repaired to the sign-off bar only: +2.0 ps at
+- Idle power meets its limit by 0.04 points: 14.96% of 8K60 at SS against
+  15%.
+- The tree stage balances on placement estimates, and wires that cross an
+  SRAM come out far longer when routed. The ECO stage times the tree again
+  on the extracted wires and corrects it with flavors, sizes and a new
+  buffer for late tree buffers; the clock pin west of the logger SRAMs
+  still makes the always-on branch cross them twice (`runs/r39_release.rst`).
+- Hold inside the block is repaired to the sign-off bar only: +2.2 ps at
   FF.
 - Setup at SS has +6.0 ps.
 - The gated share of 98.6% counts the 50 unused spare flops, whose clocks
@@ -111,7 +97,7 @@ Open and weak points:
   there.
 - The bench reaches 101 of the plan's 104 cycles for a row clamped at
   either end of the log, and 167 of its 170 for any row.
-- 65,676 placed cells, above the plan's estimate of about 50,000.
+- 65,663 placed cells, above the plan's estimate of about 50,000.
 
 Two mutants of the control draw survive and are proven equivalent by
 `make mutant-proofs`: 96 (`start` inverted for `row_index`) and 97
