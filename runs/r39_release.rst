@@ -79,8 +79,9 @@ and the step, before any ECO ran on it:
 - The first moves picked nets across grid bank 0 by distance alone, so
   candidates with an SRAM in the box between the two are now left out.
   Four leaf buffers of the register feed then took their clock from the
-  residual branch tree east of the bank, through one shared buffer
-  (``clock_regroup_0``), and the estimate before the reroute was 335.8 ps.
+  residual branch tree east of the bank, each through a buffer of its own,
+  and the estimate before the reroute was 335.8 ps. In the ECO run itself
+  the four share one buffer (``clock_regroup_0``), with the same estimate.
 
 Build
 -----
