@@ -146,9 +146,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 # The compute clock enters at the middle of the west edge, the shortest way to the
-# root gates near the centre of the die.
+# root gates near the centre of the die. Its pin keeps the minimum M4 width, because
+# the kit bars an M4 shape whose height is an even multiple of it (M4.W.3).
 place_pin -pin_name clk -layer M4 -location [list 0 [expr {$die_height / 2}]] \
-  -pin_size {0.192 0.048} -force_to_die_boundary
+  -pin_size {0.192 0.024} -force_to_die_boundary
 set west_pins [lsearch -all -inline -not -exact $west_pins clk]
 set_io_pin_constraint -pin_names $east_pins -region right:*
 set_io_pin_constraint -pin_names $west_pins -region left:*
