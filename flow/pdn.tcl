@@ -41,6 +41,54 @@ define_pdn_grid -name sram -voltage_domains CORE -macro \
 add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
 
 pdngen
+
+# M3 pads of the rail stacks
+# The stacks' M3 pads come out 34 nm tall, so their sides are short edges, which the kit
+# keeps 25 nm from a wire's side (M1.S.2, which holds for M3 too). The router holds only
+# its 18 nm there. Each pad is drawn 38 nm tall, so that its sides are long edges, which
+# need the 18 nm alone.
+set block [ord::get_db_block]
+set m3 [[ord::get_db_tech] findLayer M3]
+set pad_height [expr {round(0.038 * [$block getDbUnitsPerMicron])}]
+set pads_grown 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set pads [dict create]
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        continue
+      }
+      lassign [$sbox getViaXY] x y
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M3"} {
+          continue
+        }
+        set bounds [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        if {[dict exists $pads "$x $y"]} {
+          lassign [dict get $pads "$x $y"] x1 y1 x2 y2
+          lassign $bounds a1 b1 a2 b2
+          set bounds [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
+        }
+        dict set pads "$x $y" $bounds
+      }
+    }
+    dict for {place bounds} $pads {
+      lassign $bounds x1 y1 x2 y2
+      if {$y2 - $y1 >= $pad_height} {
+        continue
+      }
+      set middle [expr {($y1 + $y2) / 2}]
+      odb::dbSBox_create $swire $m3 $x1 [expr {$middle - $pad_height / 2}] $x2 [expr {$middle + $pad_height / 2}] NONE
+      incr pads_grown
+    }
+  }
+}
+puts "PDN: $pads_grown M3 pads grown to [expr {$pad_height / double([$block getDbUnitsPerMicron])}] um"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
