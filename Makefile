@@ -39,7 +39,7 @@ FINAL_INPUTS := flow/load.tcl flow/final.tcl constraints/func.sdc
 GDS_INPUTS := flow/gds.py
 
 .PHONY: synth floorplan place cts cts-repair route eco leakage final gds views clock-tree-check signoff signoff-run signoff-release
-.PHONY: ci ci-bench ci-early ci-floorplan fourstate scan-flush power-ratios ir-groups cell-shares hold-buffers views-check mutant-proofs picture clean FORCE
+.PHONY: ci ci-bench ci-early ci-floorplan ci-gaps-case fourstate scan-flush power-ratios ir-groups cell-shares hold-buffers views-check mutant-proofs short-edge-gaps picture clean FORCE
 
 synth: $(FLOW)/1_synth.odb
 floorplan: $(FLOW)/2_2_pdn.odb
@@ -212,7 +212,7 @@ hold-buffers: $(HOLD_BUFFERS_DATABASE)
 signoff:
 	rm -rf $(FLOW) build/signoff-full
 	status=0; $(MAKE) -k -j 3 signoff-run clock-tree-check cell-shares hold-buffers ci-floorplan fourstate scan-flush power-ratios \
-	  views views-check || status=$$?; \
+	  short-edge-gaps views views-check || status=$$?; \
 	  $(MAKE) -k ir-groups || status=1; exit $$status
 
 # The release bars on the same build: nothing may be open
@@ -228,6 +228,10 @@ scan-flush: $(FLOW)/6_final.odb
 
 power-ratios: $(FLOW)/6_final.odb
 	scripts/power_ratios.sh $(FLOW)/6_final.odb build/power_ratios
+
+# Metal gaps at short edges over the whole die, which the deck leaves unmeasured
+short-edge-gaps: $(FLOW)/6_final.gds
+	python3 scripts/short_edge_gaps.py $(FLOW)/6_final.gds --report build/short_edge_gaps/markers.txt
 
 # Formal equivalence of surviving mutants with the unit they mutate
 mutant-proofs:
@@ -253,7 +257,7 @@ signoff-run: $(FLOW)/6_final.odb $(FLOW)/6_final.gds
 
 # Continuous integration
 # Each part runs even when an earlier one fails (make -k), so one run shows every failure.
-ci: ci-bench ci-early ci-floorplan
+ci: ci-bench ci-early ci-floorplan ci-gaps-case
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(THREADS)
@@ -263,6 +267,15 @@ ci-early: $(FLOW)/3_place.odb
 
 ci-floorplan: $(FLOW)/3_place.odb
 	$(OPENROAD) -log $(FLOW)/check_floorplan.log scripts/check_floorplan.tcl
+
+# The gap check on a written case: every planted gap reported once, and its clean twin passes
+GAPS_CASE := build/short_edge_gaps_case
+ci-gaps-case:
+	python3 tests/cases/short_edge_gaps_case.py $(GAPS_CASE)
+	python3 scripts/short_edge_gaps.py $(GAPS_CASE)/gaps_clean.gds --report $(GAPS_CASE)/clean.txt
+	status=0; python3 scripts/short_edge_gaps.py $(GAPS_CASE)/gaps_bad.gds --report $(GAPS_CASE)/bad.txt || status=$$?; \
+	  [[ $$status == 1 ]] || { echo "the bad case ended with $$status, not 1"; exit 1; }
+	cut -d ' ' -f 1 $(GAPS_CASE)/bad.txt | sort | diff - $(GAPS_CASE)/gaps_expected.txt
 
 clean:
 	rm -rf $(FLOW)
