@@ -66,6 +66,10 @@ def layer_regions(layout, top, name):
     for index in indexes:
         everything.insert(top.begin_shapes_rec(index))
         own.insert(top.shapes(index))
+    # The stream's shapes carry net names as properties, and shapes with different
+    # properties would not merge.
+    everything.remove_properties()
+    own.remove_properties()
     everything.merge()
     return everything, own, indexes
 
@@ -76,6 +80,7 @@ def cell_metal(top, indexes):
         shapes = top.begin_shapes_rec(index)
         shapes.min_depth = 1
         cells.insert(shapes)
+    cells.remove_properties()
     cells.merge()
     return cells
 
