@@ -50,7 +50,8 @@ Placement
 
 The macro is 193.428 by 130.41 um with its origin at 0 0. It is placed
 unmirrored (R0), so that its west edge faces the fabric and its east edge
-the resampler. Every signal pin is an M4 pin on the die edge. The coordinate
+the resampler. Every signal pin is an M4 pin on the die edge, 0.024 um tall
+(the minimum M4 width) and 0.084 um deep, or 0.192 um for ``clk``. The coordinate
 stream and the line timing are on the east edge and everything else is on
 the west edge. Positions are measured from the south edge of the macro.
 

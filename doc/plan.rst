@@ -454,6 +454,14 @@ of the core, SRAM groups included, and its straps are the block's supply
 pins. The rows' M1 and M2 rails reach M9 through stacks two cuts wide wherever
 a strap of their net crosses them, every 4.8 um along each rail.
 
+pdngen gives each of these stacks an M3 pad 142 by 34 nm. In the kit's M1 to
+M3 spacing table (ASAP7 PDK Design Rule Manual, section 3.12) an edge of 36 nm
+or less is a short edge, and a short edge must stay 25 nm from the side of
+another shape, while the technology LEF lets the router pass at 18 nm. The
+power grid stage therefore draws each pad 38 nm tall, so that its sides are
+long edges and 18 nm applies. ``make short-edge-gaps`` measures the whole
+die against the short-edge rows of M1 to M3, M8 and M9.
+
 M8 runs along the rails, so a wide M8 strap would cut off the rails of the
 other net below it. Each M8 strap is therefore 0.32 um wide and centred on a
 rail of its own net, on every third rail (a pitch of 1.62 um for each net),

@@ -1,6 +1,77 @@
 Ramie-OIS releases
 ==================
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's RTL, constraints and register map on a new
+layout, built by ``make`` from the sources alone. It mends two faults of
+release 1.4's GDS against the kit's rules:
+
+=========================================  =========================================
+Fault in release 1.4                       Release 1.5
+=========================================  =========================================
+The compute clock pin was 0.192 by         The pin is 0.192 by 0.024 um, the
+0.048 um, and an M4 shape's height may     minimum M4 width, on the same track
+not be an even multiple of the minimum
+width (M4.W.3)
+The power grid's stacks had M3 pads        Each pad is drawn 38 nm tall, so that
+142 by 34 nm, whose short sides the kit    its sides are long edges, for which
+keeps 25 nm from a wire's side, while      18 nm is enough
+the router keeps 18 nm
+=========================================  =========================================
+
+The command's deck does not measure the kit's spacing rows for short edges
+and reads a fifth of the die a run, so ``make short-edge-gaps`` measures
+those rows over the whole die. ``signoff/pending`` lists the deck's gap as a
+fault of the command (``runs/r40_layout_rules.rst``).
+
+Build
+~~~~~
+
+=========================  ===============================================
+Item                       Value
+=========================  ===============================================
+layout                     run 40: every stage by ``make`` from an empty
+                           build folder at commit f988648
+sign-off command           SIGNOFF PASS, 27 checks, with ``--record`` from
+                           a clone of f988648; with ``--only drc`` the
+                           deck also passed on the windows of seeds 1 to 4
+release bars               SIGNOFF PASS, 29 checks, ``signoff run
+                           --release`` from a clone of befa517 on the
+                           same build, the locked limits compared
+our own checks             clock tree, cell shares, hold buffers,
+                           floorplan, four-state, scan flush, short-edge
+                           gaps, power ratios, IR groups and views all pass
+=========================  ===============================================
+
+Release 1.4 against 1.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's figures are from run 39 and release 1.5's from run 40, at
+SS, 0.63 V and 100 C unless a row names another corner.
+
+=====================================  ============================  ========================  ========================
+Target                                 Limit or goal                 Release 1.4               Release 1.5
+=====================================  ============================  ========================  ========================
+compute clock setup at SS              0.909 ns, 27 ps uncertainty   +6.0 ps                   +6.0 ps
+hold at FF and SS                      no violation                  +2.2, +14.7 ps            +2.3, +13.6 ps
+scan mode setup at SS                  10 ns test clock              +422.0 ps                 +434.9 ps
+port skew at SS, TT, FF                45.5 ps                       32.1, 36.2, 38.5 ps       34.0, 38.0, 40.3 ps
+clock-pin slew at TT                   60 ps                         41.4 ps                   42.3 ps
+insertion delay at SS                  350 ps                        324.6, 340.8 derated      324.8, 341.0 derated
+skew at SS                             80 ps                         65.3 ps                   66.9 ps
+static IR drop                         2% per rail                   1.55%                     1.55%
+DRC and LVS                            clean                         both pass                 both pass
+short-edge gaps, whole die             none                          not measured              none
+scan chains                            at most 500 flops             24, at most 310           24, at most 310
+flops behind clock gates               at least 90%                  98.6%                     98.6%
+SLVT share                             at most 28% of cells          1.6%                      1.8%
+idle power at SS                       at most 15% of 8K60           14.96%                    14.99%
+4K30 power at SS                       at most 35% of 8K60           25.67%                    25.69%
+placed cells                           about 50,000                  65,663                    65,654
+=====================================  ============================  ========================  ========================
+
 Release 1.4
 -----------
 

@@ -408,3 +408,13 @@ decided something is beside this table.
      - 65,663
      - 8,670 cells
      - r39_release.rst
+   * - 40
+     - release 1.5, the clock pin at the minimum M4 width and the stack pads' M3 drawn 38 nm tall; every stage by make from an empty build folder at f988648; SIGNOFF PASS with --record (27 checks) and with --release; the deck's drc also passes with seeds 1 to 4; every check of ours passes, the new short-edge gap check with 0 markers (idle 14.99%)
+     - +6.0 (func, sign-off)
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 65,654
+     - 8,669 cells
+     - r40_layout_rules.rst
